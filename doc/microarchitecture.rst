@@ -268,9 +268,15 @@ f = 0, 2, ... 126 (64 steps a block):
 * Copy step (reference packet) in cycle A: one FOUT read of both banks,
   ``ref`` written for bins f, f+128, f+1, f+129 in A+4 to A+7.
 
+The estimator presents at most one step every four cycles, whatever its
+kind, because an accumulate step reads ``ref`` in four cycles and a copy
+step writes it in four.
+
 Egress reads one IOUT pair per step, the words of time samples
 (t, t+1) and (t+2, t+3) for t = 0, 4, ... 220, 56 steps a block. The
-first of them is in bank t6 (bit 6 of t), the second in the other. The
+first of them is in bank t6 (bit 6 of t), the second in the other.
+Egress presents at most one step every second cycle, because each step
+puts two beats on ``m_axis``. The
 unique word, samples 224 to 255, is never read.
 
 Scheduler
@@ -369,8 +375,11 @@ first waits until every earlier data block has granted its last inverse
 pass-0 read. If reference-valid, mask-applied and noise-applied are set
 and the sequence is undamaged, it runs the weight steps and sets
 weights-valid. Otherwise the weights are withheld and the old ones stay.
-A sequence is damaged by a frame lost or discarded before any of its
-blocks, or by a reference copied while it is open. A data block reached
+A sequence is damaged when a block frame or reference packet was lost
+or discarded after the previously accepted block and before one of the
+sequence's blocks, or when a reference is copied while it is open. A
+rejected mask, noise or training-count packet does not damage a
+sequence. A data block reached
 while a sequence is open abandons it; the old weights stay.
 
 Configuration packets
@@ -443,9 +452,11 @@ the kind's payload length, and ``tlast`` comes on its last payload beat.
 Otherwise it is rejected at ``tlast``. A valid reference is accepted as
 a block and needs a capture slot like one.
 
-Each block frame and reference takes the next capture slot (the two
-slots are used in turn) when its first beat arrives. If that slot is
-still in use, the whole frame is lost.
+Block j uses capture slot ``j mod 2``. A block frame, or a packet whose
+header has kind 4 whatever its length field, takes slot (blocks accepted
+so far) mod 2 at its first beat, so a frame that is lost, discarded or
+rejected does not advance the turn. If that slot is still in use, the
+whole frame is lost.
 
 Reset
 ~~~~~
@@ -461,9 +472,11 @@ cycles.
 Reset clears all control state: frames, queues, reservations, block
 numbers, pending shadows, the loss state and the flags reference-valid,
 mask-applied, noise-applied and weights-valid. It sets the mask to all
-zeros, v to 16, log2 N to 0, and ``e_acc`` to 0 and F to 10. SRAM
-contents and datapath registers are not reset, and no output depends
-on them before they are written.
+zeros, v to 16, log2 N to 0, and ``e_acc`` to 0 and F to 10. Reset also
+clears ``m_axis_tlast`` and ``m_axis_tuser``, so they are 0 from cycle
+n+3 until the first output beat. SRAM contents, ``m_axis_tdata`` and the
+other datapath registers are not reset, and no output depends on them
+before they are written.
 
 Unit boundaries
 ---------------
