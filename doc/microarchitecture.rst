@@ -37,10 +37,10 @@ otherwise.
      - 4
      - samples per cycle through each engine (one radix-4 butterfly)
    * - ``L_FWD``
-     - 14
-     - forward engine: a unit whose last read is granted in cycle t writes back in t+14 and t+15
+     - 12
+     - forward engine: a unit whose last read is granted in cycle t writes back in t+12 and t+13
    * - ``L_INV``
-     - 18
+     - 16
      - inverse engine, the same for every pass (the equalizer sits in front of pass 0)
    * - ``CAP_DELAY``
      - 3
@@ -266,7 +266,10 @@ f = 0, 2, ... 126 (64 steps a block):
 * Weight step in cycle A: one read of both accumulator words, the two
   weight words written in A+33.
 * Copy step (reference packet) in cycle A: one FOUT read of both banks,
-  ``ref`` written for bins f, f+128, f+1, f+129 in A+4 to A+7.
+  ``ref`` written in A+4 to A+7 with the values of the words' positions
+  p = digitrev(f), digitrev(f+128), digitrev(f+1), digitrev(f+129), at
+  ``ref`` addresses p. The reference passes the engine unchanged, so
+  position p holds the value sent for bin p.
 
 The estimator presents at most one step every four cycles, whatever its
 kind, because an accumulate step reads ``ref`` in four cycles and a copy
@@ -314,7 +317,10 @@ A unit's last read step is also its completion, which is granted only if
 the engine had no completion in the previous cycle. Pass 0 (forward or
 inverse) completes ahead of passes 1 to 3 in the same cycle, so at most
 one unit of an engine completes in two consecutive cycles and
-write-backs never meet.
+write-backs never meet. One exception keeps a backlog of inverse work
+draining at line rate: inverse pass 0 is refused its completion when the
+inverse engine's previous completion was a pass-0 unit and the passes 1
+to 3 lane presents its last step in the same cycle.
 
 Capture writes
 ~~~~~~~~~~~~~~
@@ -539,7 +545,7 @@ fft_engine
 
 Both lanes may present a step in the same cycle. A unit is complete with
 its last step (pass 0 lane: step 3 forward, step 1 inverse; other lane:
-step 1). The forward engine presents write step 0 on ``wb_word*`` eleven
+step 1). The forward engine presents write step 0 on ``wb_word*`` nine
 cycles after the data cycle of the unit's last step, and write
 step 1 in the cycle after. The inverse engine delays its ``m_*`` lane
 by four cycles inside, so both its lanes see ``L_INV``. The engine keeps
