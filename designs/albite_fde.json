@@ -6,9 +6,16 @@
     "rtl/sram_128x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/twiddle_rom.sv",
+    "rtl/booth_rows.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/cmul_booth.sv",
+    "rtl/cmul.sv",
+    "rtl/reciprocal.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_engine.sv",
     "rtl/equalizer.sv",
+    "rtl/estimator_accumulate.sv",
+    "rtl/estimator_weight.sv",
     "rtl/estimator.sv",
     "rtl/egress.sv",
     "rtl/capture.sv",
@@ -26,8 +33,8 @@
     "files": ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_256x32.sv", "tb/albite_fde_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "seconds": 1,
+    "plusargs": ["+test=workload", "+test=latency", "+test=config", "+test=reset", "+test=framing", "+test=numeric", "+test=order", "+test=burst"]
   },
   "spec": "doc/interface.rst",
   "model": "model/albite_model.py",

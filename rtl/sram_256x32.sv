@@ -1,0 +1,60 @@
+// 256x32 SRAM with registered request and read data
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic        reset_n;
+  logic        ce_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [31:0] wdata_q;
+  logic [31:0] macro_data;
+
+  // The registers are kept, because synthesis would otherwise merge them with another
+  // wrapper's identical ones, and each wrapper's registers belong at its own macro.
+
+  // Unit reset stage
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_sync_n;
+  end
+
+  // Request registers
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      ce_q <= ce;
+      we_q <= we;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    wdata_q <= wdata;
+  end
+
+  fakeram7_256x32 u_macro (
+    .rd_out (macro_data),
+    .addr_in(addr_q),
+    .we_in  (we_q),
+    .wd_in  (wdata_q),
+    .clk    (clk),
+    .ce_in  (ce_q)
+  );
+
+  // Read data register
+  always_ff @(posedge clk) begin
+    rdata <= macro_data;
+  end
+
+endmodule

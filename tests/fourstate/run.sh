@@ -1,0 +1,55 @@
+#!/bin/bash
+# Four-state reset check of the whole design: bash tests/fourstate/run.sh [FILE...] from the repository root
+# Each FILE stands in for the design file of the same name, to check a changed unit.
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${WORK:-$root/build/fourstate}
+case_name=reset
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# Design files, with any stand-ins
+rtl=()
+for file in $(jq -r '.files[]' "$root/designs/albite_fde.json"); do
+  source="$root/$file"
+  for replacement in "$@"; do
+    if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
+      source=$(realpath "$replacement")
+    fi
+  done
+  rtl+=("$source")
+done
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "FAIL fourstate: no design files in designs/albite_fde.json"
+  exit 1
+fi
+
+models=("$root/rtl/models/fakeram7_128x64.sv" "$root/rtl/models/fakeram7_256x32.sv"
+        "$here/ICGx2_ASAP7_75t_L.sv" "$here/INVx2_ASAP7_75t_L.sv" "$here/AO22x2_ASAP7_75t_L.sv")
+
+if ! iverilog -g2012 -s fourstate_tb -o "$work/fourstate.vvp" "${models[@]}" "${rtl[@]}" "$here/fourstate_tb.sv" \
+     > "$work/compile.log" 2>&1; then
+  echo "FAIL fourstate: Icarus build, see $work/compile.log"
+  exit 1
+fi
+
+vvp -n "$work/fourstate.vvp" +case=$case_name \
+  +stimulus="$root/tests/cases/$case_name.stim.hex" +expected="$root/tests/cases/$case_name.expect.hex" \
+  > "$work/simulation.log" 2>&1
+verdict=$(grep -E "^(PASS|FAIL) fourstate" "$work/simulation.log" | head -1)
+
+case "$verdict" in
+  PASS*)
+    echo "$verdict"
+    exit 0
+    ;;
+  FAIL*)
+    echo "$verdict; see $work/simulation.log"
+    ;;
+  *)
+    echo "FAIL fourstate: no verdict from the simulation, see $work/simulation.log"
+    ;;
+esac
+exit 1

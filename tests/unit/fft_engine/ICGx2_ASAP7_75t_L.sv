@@ -1,0 +1,19 @@
+// Simulation model of the kit's integrated clock gate (latch open while CLK is low)
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enabled;
+
+endmodule
