@@ -263,8 +263,8 @@ interleave. The beats of one block normally fill consecutive cycles, but
 ``m_axis_tvalid`` can fall between two beats of a block when an inverse
 transform write-back takes the bank that egress reads (Microarchitecture,
 Scheduler). A checker must therefore accept gaps inside a block.
-Between output beats the values of ``m_axis_tlast``, ``m_axis_tuser``
-and ``m_axis_tdata`` carry no meaning.
+While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tuser`` are zero, inside a block as well as between blocks.
 
 Training blocks and reference packets produce no output, and neither
 does a frame that was lost, discarded or rejected. The count of output
@@ -376,7 +376,7 @@ Longest pending time
 
 A pending value waits until the estimator has retired every block
 accepted before its packet. In normal operation that is short. A lone
-data block, for instance, is retired 384 cycles after its last beat, and
+data block, for instance, is retired 376 cycles after its last beat, and
 a packet that follows it applies then. The bound below is for the worst
 case, and it is the time a host must allow before it sends a second
 packet for the same register.
@@ -399,11 +399,14 @@ Microarchitecture, Cycles and pipeline constants. The estimator issues
 at most one step every four cycles, 64 steps a block. A training block
 that ends a sequence costs it 554 cycles: 64 accumulate steps (252 +
 EST_ACC_DELAY 15 + 1 = 268) and 64 weight steps (252 + EST_WEIGHT_DELAY
-33 + 1 = 286). Before its weight steps, a sequence end can wait 616
+33 + 1 = 286). Before its weight steps, a sequence end can wait 674
 cycles for earlier data blocks: the inverse passes 1 to 3 of the data
-block two ahead (3 × 83), the egress reads that they wait for (111), the
-inverse first pass of two data blocks (2 × 64), and forward write-backs
-that refuse those reads (128).
+block two ahead (3 × 81), the egress reads that they wait for (111), the
+inverse first pass of two data blocks (64 + 128), and forward
+write-backs that refuse those reads (128). The second of those first
+passes can take 128 cycles, because it shares the inverse engine's
+completions with passes 1 to 3 of the first under the completion rule
+of Microarchitecture, Scheduler, Priority.
 
 .. list-table::
    :header-rows: 1
@@ -413,17 +416,17 @@ that refuse those reads (128).
      - Cycles
      - Derivation
    * - newest block through the forward transform
-     - 383
-     - 146 to the last write-back of its first pass (CAP_DELAY 3, one
-       cycle, 128 reads, L_FWD + 1 = 15), then three passes of 79 (one
-       cycle, 64 reads, 15)
+     - 375
+     - 144 to the last write-back of its first pass (CAP_DELAY 3, one
+       cycle, 128 reads, L_FWD + 1 = 13), then three passes of 77 (one
+       cycle, 64 reads, 13)
    * - blocks ahead of it in the forward transform
      - 1,920
      - at most six, at the planned interval of 320 cycles
    * - estimator work and sequence-end waits
-     - 4,683
+     - 4,915
      - worst order of the seven blocks, training and data alternating
-       from r on with N = 1: four sequence ends at 554 + 616, three
+       from r on with N = 1: four sequence ends at 554 + 674, three
        data blocks at 1
    * - estimator reads refused
      - 1,472
@@ -431,16 +434,16 @@ that refuse those reads (128).
        cycles each (7 × 128), and the inverse first pass reads them for
        64 cycles per data block, the seven and two before them (9 × 64)
    * - total
-     - 8,458
+     - 8,682
      -
 
 The bound adds the worst case of every stage as if nothing overlapped,
-so it is far above what a real stream reaches. We round it to 8,500
-cycles (8.0 µs). A pending value is applied within 8,500 cycles of its
+so it is far above what a real stream reaches. We round it to 8,700
+cycles (8.2 µs). A pending value is applied within 8,700 cycles of its
 packet's ``tlast``, and a second packet for the same register sent later
-than that is never rejected for a pending value. The ``config`` run
-reports the longest pending time that it sees, which must stay below
-this bound.
+than that is never rejected for a pending value. The testbench checks
+the effect of every rejection and every applied value at the ports
+against the model, but no run measures this bound.
 
 Training sequences
 ------------------
@@ -579,9 +582,8 @@ beat has not been sent by cycle n+2. It also sets the following.
 Memory contents and datapath registers are not reset. No output depends
 on them before they are written, because weights-valid and
 reference-valid stay clear until a new reference and a new training
-sequence have written them. Reset clears ``m_axis_tvalid``,
-``m_axis_tlast`` and ``m_axis_tuser``, so they are 0 from cycle n+3
-until the first output beat after reset. ``m_axis_tdata`` is not reset.
+sequence have written them. All four ``m_axis`` outputs are 0 from
+cycle n+3 until the first output beat after reset.
 
 Throughput and latency
 ----------------------
@@ -594,11 +596,26 @@ capture queue fills. A reference packet counts as one block of this
 rate, and a mask, noise or training-count packet takes only its own
 beats.
 
+The rate is specified at exactly one block every 320 cycles on average.
+Right after a training sequence the estimator and the inverse engine
+still work off a backlog, and the capacity left above the line rate is
+small, so a front end that sends more than 128 beats in 320 cycles on
+average can lose blocks after training.
+
+The block interval is the mean spacing of the last beats of output
+blocks. The ``workload`` run measures it over the longest run of data
+frames that follow one another with no other frame and no reset between
+them. It leaves out the first ten output blocks of that run, while the
+pipeline fills, and the last two, which drain early once the input
+stops. The interval must not exceed 320 cycles.
+
 Latency is counted from the cycle of a data block's last input beat to
 the cycle of its last output beat. Without contention, that is with no
-other block in the pipeline, it is at most 960 cycles. Specification, Throughput and latency derives the expected
-figure. The ``workload`` run measures the block interval and the
-``latency`` run the latency.
+other block in the pipeline, it is at most 960 cycles. The ``latency``
+run measures it on lone data blocks. At line rate the pipeline is full
+and the latency is longer, about 1,300 cycles, and it is held by the
+block interval rather than by the 960-cycle limit. Specification,
+Throughput and latency derives both figures.
 
 Where requests meet
 -------------------

@@ -131,10 +131,13 @@ For a training block with forward spectrum ``Y_m`` and exponent ``e``,
 and a sequence of N blocks (N = 1, 2, 4 or 8), each bin contributes::
 
     term = rshift(Y_m * R_m, 16 + log2(N))            # complex product, both parts
-    acc, e_acc = term, e                               # first block of the sequence
+    acc, e_acc = sat16(term), e                        # first block of the sequence
     e_new = max(e_acc, e)                              # later blocks
     acc   = sat16(rshift(acc, e_new - e_acc) + rshift(term, e_new - e))
     e_acc = e_new
+
+The clamp on the first block acts only for N = 1, where a term can
+reach 32,768. From N = 2 on a term stays within 16,384.
 
 The accumulator after the Nth block, A, has the value
 ``H = A * 2**(e_acc - 15)``. M_A is the largest ``max(|re|, |im|)`` of A
@@ -234,7 +237,8 @@ consecutive samples.
 
 ``est0`` and ``est1`` hold bins of even and odd f. Word ``f >> 1`` (f < 128)
 is the accumulator of bins f and f+128, and word ``64 + (f >> 1)`` their
-weights. ``ref`` address f holds ``R_m`` of bin f.
+weights. As in FOUT, the lower bin f is in bits 31:0 of both words and
+bin f+128 in bits 63:32. ``ref`` address f holds ``R_m`` of bin f.
 
 Units of work
 -------------
@@ -478,10 +482,10 @@ cycles.
 Reset clears all control state: frames, queues, reservations, block
 numbers, pending shadows, the loss state and the flags reference-valid,
 mask-applied, noise-applied and weights-valid. It sets the mask to all
-zeros, v to 16, log2 N to 0, and ``e_acc`` to 0 and F to 10. Reset also
-clears ``m_axis_tlast`` and ``m_axis_tuser``, so they are 0 from cycle
-n+3 until the first output beat. SRAM contents, ``m_axis_tdata`` and the
-other datapath registers are not reset, and no output depends on them
+zeros, v to 16, log2 N to 0, and ``e_acc`` to 0 and F to 10. Egress drives
+``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` to zero whenever
+``m_axis_tvalid`` is low, so they are 0 from cycle n+3. SRAM contents and
+the datapath registers are not reset, and no output depends on them
 before they are written.
 
 Unit boundaries

@@ -12,9 +12,9 @@ channels and the gap between them fall inside one 256-point transform,
 so bonding is only a matter of the bin mask.
 
 The design accepts one block every 320 cycles of a 943-ps clock (0.85
-GS/s). It is flat, in ASAP7, with 13 single-port SRAMs and about 50,000
-cells. What the ports do is specified in Interface, and the rules for
-every cycle in Microarchitecture. Figures marked as the plan's
+GS/s). It is flat, in ASAP7, with 13 single-port SRAMs and about 108,000
+cells at synthesis. What the ports do is specified in Interface, and the
+rules for every cycle in Microarchitecture. Figures marked as the plan's
 estimates stand until the run named beside them replaces them.
 
 Data flow
@@ -41,51 +41,58 @@ SRAM access in every cycle.
      - Module
      - Job
      - Rate
-     - Cells (plan's estimate)
+     - Cells (single-module mapping)
    * - capture
      - ``capture``
      - beat and packet decode, pending configuration, capture writes
      - 1 beat a cycle at most
-     - 2,500
+     - 2,500 (generic)
    * - forward engine
      - ``fft_engine`` as ``u_fwd``
      - 256-point radix-4 DIF transform, block floating point
      - 1 butterfly (4 samples) a cycle
-     - 14,000
+     - 21,700
    * - estimator
      - ``estimator``
      - Y × R, average over N blocks, MMSE weights, gap bins zero
-     - 1 step (4 bins) every 4 cycles
-     - 9,000
+     - 1 step (4 bins) every 4 cycles at most
+     - 15,000
    * - equalizer
      - ``equalizer``
      - W × Y on the inverse engine's first-pass input
      - 4 bins a cycle
-     - 10,000
+     - 19,200
    * - inverse engine
      - ``fft_engine`` as ``u_inv``
      - the same engine, with conjugation at input and output
      - 1 butterfly a cycle
-     - 14,000
+     - 21,700
    * - egress
      - ``egress``
      - unique-word drop, exponent alignment, saturation
-     - 2 beats every 2 cycles
-     - 1,500
+     - 1 step (2 beats) every 2 cycles at most
+     - 2,100
    * - scheduler
      - ``sched``
      - grants of all 13 SRAMs
      - every cycle
-     - 2,500
+     - 3,700 (generic)
 
-The estimates add up to 53,500 cells at synthesis, and layout will add
-2,000 to 4,000 hold buffers on SRAM inputs. ``SAMPLES_PER_CYCLE`` sets
-the butterfly and equalizer width and is 4. The statement of work
-allows 2 at half the throughput, but at 2 each engine would need 512
-cycles a block against 320, and the latency would be about 1,216 cycles
-against 960, so 2 is not a usable setting. If the first synthesis is far
-from 50,000 cells, we correct the planned size rather than the
-parameter. The first synthesis gave N cells (see the run record).
+Each cell count comes from mapping that module alone to the ASAP7 cells.
+``capture`` and ``sched`` are counted in generic cells before mapping.
+The counts add up to about 85,900. They leave out the SRAM wrappers and
+the top level, so they fall short of the whole design, for which the
+first synthesis gave 108,094 cells, 13,893 of them flops, and 13 macros.
+The plan had estimated 53,500 cells and undercounted the multipliers in
+particular. The design has 28 multipliers of about 16 by 16 bits, and
+each maps to about 1,000 cells. We corrected the planned size to the
+first synthesis and left the design as it is. Layout will add 2,000 to
+4,000 hold buffers on the SRAM inputs (plan's estimate).
+
+``SAMPLES_PER_CYCLE`` sets the butterfly and equalizer width and is 4.
+The statement of work allows 2 at half the throughput, but at 2 each
+engine would need 512 cycles a block against 320, and the latency would
+be about 1,216 cycles against 960, so 2 is not a usable setting.
 
 Clocks and modes
 ----------------
@@ -112,11 +119,11 @@ clock mux (``clock_mux``, a wrapper around a kit cell) selected by
      - ``scan_mode`` = 1, ``scan_en`` free
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
-``scan_en`` as their test enable. The estimator, the equalizer and the
-datapath of each engine have their own gate. Gates cover datapath
-registers only. Control state stays on the ungated clock, because a
-unit whose gate is closed during reset would otherwise come out of reset
-unknown.
+``scan_en`` as their test enable. The datapaths of each engine, the
+equalizer, the estimator and egress have their own gates, seven in all.
+Gates cover datapath registers only. Control state stays on the ungated
+clock, because a unit whose gate is closed during reset would otherwise
+come out of reset unknown.
 
 Reset
 -----
@@ -146,12 +153,12 @@ slots of one block period for each bank.
      - Macro
      - Contents
      - Requestors, highest priority first
-     - Load (plan's estimate)
+     - Load (model report)
    * - ``cap0``, ``cap1``
      - 128x64
      - two slots, a block or a reference each, even and odd beats
      - forward pass-0 read, capture write
-     - 40%
+     - 40% for data, 38% in training
    * - ``fe0``, ``fe1``
      - 128x64
      - forward pair A, two blocks
@@ -172,13 +179,13 @@ slots of one block period for each bank.
      - 128x64
      - inverse pair B, holds the result
      - reserved write-back, egress read, inverse pass read
-     - 78%
+     - 77%
    * - ``est0``, ``est1``
      - 128x64
      - even and odd bins, estimate and weight, bins b and b+128 in one
        word
      - reserved estimator write, equalizer read, estimator read
-     - 60% in training, 20% for data
+     - 45% in training, 20% for data
    * - ``ref_ram``
      - 256x32
      - training reference, one bin a word
@@ -189,11 +196,19 @@ Pair A of the forward engine sees the pass-0 write, pass-1 read, pass-2
 write and pass-3 read, 128 words each, which is 256 accesses per bank
 and 80%. Pair B sees the pass-1 write, pass-2 read, pass-3 write and the
 downstream read. Inverse pair B has the 112-word egress read in place
-of the downstream read. The equalizer's four weights a cycle come from
-one word of each ``est`` bank, because the inverse first pass takes
-butterflies in pairs (n, n+1) and each word holds two bins of one
-butterfly. The model's bank-occupancy report gave N for the busiest bank
-(see the run record).
+of the downstream read, which gives 248 accesses per bank. The ``est``
+banks see 128 accesses per training block for the accumulators, and
+128 more per sequence for the weights, which is 45% over a sequence of
+8. The equalizer's four weights a cycle come from one word of each
+``est`` bank, because the inverse first pass takes butterflies in pairs
+(n, n+1) and each word holds two bins of one butterfly.
+
+The loads in the table come from the model report (``python3
+model/albite_model.py report``), over a sequence of 8 training blocks
+and over 12 data blocks at line rate. The report checks every access of
+every run it makes, 4,404,864 in all. No bank was given two accesses in
+one cycle, no write-back found its bank taken and no pass read before
+its predecessor's last write-back.
 
 Scheduler
 ---------
@@ -210,11 +225,22 @@ A write-back is reserved when its read is granted, so it is never
 refused, and it takes its bank from every read in that cycle. Block
 floating point scales a pass by the largest output of the pass before
 it, so within one block a pass starts only after the previous pass has
-written its last result. The overlap is between blocks. The capture
-rule of this revision grants a capture write only in a cycle in which
-forward pass 0 does not read that bank, and each capture bank has a
-two-entry queue. The exact rules, with the order between units, are in
-Microarchitecture, Scheduler and Microarchitecture, Ordering and
+written its last result. The overlap is between blocks.
+
+An engine completes at most one unit in two consecutive cycles, so its
+write-backs never meet. Pass 0 normally completes first. After a
+training sequence the inverse engine has a backlog, and inverse pass 0
+of a later block would then take every completion for 64 cycles while
+pass 1 of the block ahead waits. After a sequence of 8 the engine would
+then give one block every 322 cycles, and the backlog would grow until a
+block is lost. To let the backlog drain at line rate, inverse pass 0
+gives way to a waiting pass 1 to 3 completion right after its own
+completion (run record Pipeline constants for line-rate training).
+
+The capture rule of this revision grants a capture write only in a cycle
+in which forward pass 0 does not read that bank, and each capture bank
+has a two-entry queue. The exact rules, with the order between units,
+are in Microarchitecture, Scheduler and Microarchitecture, Ordering and
 hazards.
 
 Throughput and latency
@@ -229,21 +255,52 @@ beside pass 3 of k, which closes for a butterfly pipeline depth of up
 to 64. The input brings 128 beats in 320 cycles, with at least one idle
 cycle between beats, so a capture write waits at most four cycles.
 
-The estimator takes one step every four cycles, because an accumulate
-step reads four reference bins from the one ``ref_ram`` port. A training
-block costs it 268 cycles, and the weight steps at the end of a sequence
-another 286. A sequence of N blocks therefore needs 268 N + 286
-estimator cycles against 320 N cycles of input. That keeps pace for N =
-8 (2,430 against 2,560) and falls behind by 286 - 52 N cycles for
-shorter sequences (234 for N = 1). The estimator makes up the lag on the
-data blocks that follow, which cost it one cycle each, but training
-sequences shorter than 8 blocks sent back to back cannot be sustained
-at the line rate. These figures are estimates. The ``workload`` run
-measured a block interval of N cycles (see the run record).
+The estimator takes at most one step every four cycles, because an
+accumulate step reads four reference bins from the one ``ref_ram``
+port. A training block costs it at least 268 cycles (64 steps, then
+EST_ACC_DELAY 15 and one cycle), and the weight steps at the end of a
+sequence at least another 286. Its reads share ``fe2`` and ``fe3`` with
+forward write-backs and inverse first-pass reads, so it falls behind
+during a sequence at line rate. In the model report's sequence of 8,
+the time from a block's forward result to its retirement grows from 337
+to 463 cycles, and to 734 for the last block with its weight steps. A
+data block costs the estimator one cycle, so it makes up the lag on the
+data that follows.
+
+The model report gives the following figures for data at line rate,
+with 128 evenly spaced beats in every 320 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Case
+     - Result
+   * - data right after a sequence of 4, output blocks 10 to the third
+       from the last
+     - 320.0 cycles a block (318 to 322), no loss
+   * - a sequence of 4, then 60 data blocks at once
+     - 60 of 60 out with valid weights, no loss
+   * - a sequence of 8, then 150 data blocks at once
+     - 150 of 150 out with valid weights, no loss
+   * - shortest period that holds for 100 data blocks, right after a
+       sequence of 4
+     - 308 cycles
+   * - the same after 640 idle cycles
+     - 300 cycles
+   * - longest capture write wait
+     - 4 cycles
+
+The margin above the line rate is small right after training, so the
+input is specified at 320 cycles a block on average and no faster. The
+``workload`` run of the testbench measured 319.6 cycles a block over the
+window defined in Interface, Throughput and latency. That window holds
+five intervals, one of them 318 cycles, so the figure sits just under
+the input's 320.
 
 For a lone data block, whose last beat is in cycle 0, the constants of
 Microarchitecture, Cycles and pipeline constants give the following
-estimate.
+sum.
 
 .. list-table::
    :header-rows: 1
@@ -259,36 +316,53 @@ estimate.
      - 4 to 131
      - one cycle later
    * - last pass-0 write-back
-     - 146
-     - L_FWD + 1 = 15
-   * - forward passes 1 to 3, 79 cycles each
-     - 147 to 383
-     - one cycle, 64 reads, 15
+     - 144
+     - L_FWD + 1 = 13
+   * - forward passes 1 to 3, 77 cycles each
+     - 145 to 375
+     - one cycle, 64 reads, 13
    * - the estimator retires the block
-     - 384
+     - 376
      - one cycle
    * - inverse pass 0 through the equalizer, 64 reads
-     - 385 to 448
+     - 377 to 440
      - one cycle later
    * - last inverse pass-0 write-back
-     - 467
-     - L_INV + 1 = 19
-   * - inverse passes 1 to 3, 83 cycles each
-     - 468 to 716
-     - one cycle, 64 reads, 19
+     - 457
+     - L_INV + 1 = 17
+   * - inverse passes 1 to 3, 81 cycles each
+     - 458 to 700
+     - one cycle, 64 reads, 17
    * - egress, 56 steps every second cycle
-     - 717 to 827
+     - 701 to 811
      - one cycle later
    * - last output beat
-     - 835
+     - 819
      - EGRESS_DELAY + 1 = 8
 
-The estimate is 835 cycles against the specification's 960, a margin of
-125 cycles. The plan's first sum gave 730, with a pipeline depth of 12
-and a shorter egress. Egress waits for the last write-back of inverse
-pass 3 because the results are written out of order. The model gave N
-cycles for a lone block, and the ``latency`` run measured N cycles (see
-the run record).
+The sum is 819 cycles against the specification's 960, a margin of 141
+cycles. The forward passes write back their last units at 144, 221, 298
+and 375 cycles, and the inverse passes at 457, 538, 619 and 700. The
+plan's first sum gave 730, with a shorter egress. Egress waits for the
+last write-back of inverse pass 3 because the results are written out
+of order. The model report gives 819 cycles for each of three lone
+blocks, and the ``latency`` run of the testbench measured 819 cycles.
+
+The 960-cycle limit holds for a block without contention. At line rate
+the pipeline is never empty, and a block's latency is longer. Each
+engine works on two blocks at once, as in the static schedule above, so
+a pass of one block gets about half of the engine's completions. Reads
+also lose cycles to the write-backs of other blocks in the same banks.
+Egress, for example, waits while the next block's inverse pass 1 writes
+back into ``ie2`` and ``ie3``. The latency settles where each block
+leaves 320 cycles after the one before it, with about four blocks in
+flight. In the model report it settles at 1,299 cycles, from output
+block 20 on after a sequence of 4 and by the end of the 150 blocks
+after a sequence of 8. The first data block after a sequence also waits
+for the weight steps and takes 1,357 cycles after a sequence of 4 and
+1,535 after a sequence of 8. The report's first section prints 1,273 as
+its steady state, but that is the second-to-last of 24 blocks, which
+already sees the pipeline draining behind it.
 
 Floorplan
 ---------
@@ -317,9 +391,15 @@ both streams enter and leave on that edge. The starting utilization is
 With a height of 1.5 times the width, the width is the square root of
 20,548 / 1.5, which is 117.0 µm, and the height is 175.6 µm. The macros
 take 23% of the core. The core is rounded to the placement grid
-(650 rows of 0.27 µm give 175.5 µm). The first synthesis
-fixes the cell area, and the outline is frozen at RTL freeze. The
-floorplan run set the core to N by N µm (see the run record).
+(650 rows of 0.27 µm give 175.5 µm).
+
+These are the plan's figures. The first synthesis reports 18,981 µm²,
+of which 4,472 µm² are macros, so the standard cells take about 14,500
+µm² before scan insertion and hold buffers, well above the plan's 6,000
+µm². The floorplan script sizes the core from the synthesized cells and
+macros at the same 52% and 1.5:1, so the core grows with them, and the
+outline is frozen at RTL freeze. The floorplan run set the core to N by
+N µm (see the run record).
 
 Macro strip
 ~~~~~~~~~~~
@@ -491,3 +571,12 @@ The grant loop keeps 80 ps of slack at placement. The ECO script hangs
 the four new flops on existing clock leaves and splices them into the
 nearest scan chain. The ECO is a script on the routed base database,
 proven equivalent to the changed RTL and held to the same targets.
+
+The model report runs blocks that arrive at one beat a cycle, alone or
+in back-to-back pairs, with idle cycles that keep the average at 320
+cycles a block. Under the base rule a burst right after a training
+sequence loses a beat, because it meets forward pass 0 of the last
+training block, and pairs lose a beat in every pair. With the change
+order's rule no beat is lost in any of these cases, but pairs right
+after a training sequence still lose one block of the 40, which finds
+its capture slot held.

@@ -120,7 +120,7 @@ def report(grants_path=None):
     lines.append("sequence of 4 at line rate")
     lines.append("  " + summary(model, scenario))
     lines.append("  cycles per block from output block 10 to the third from the last: mean %.1f, min %d, max %d" % (statistics.mean(steady), min(steady), max(steady)))
-    lines.append("  latency, last input beat to last output beat: first %d, steady state %d, largest %d" % (latency[0], latency[-2], max(latency)))
+    lines.append("  latency, last input beat to last output beat: first %d, output block 20 (settled) %d, largest %d" % (latency[0], latency[19], max(latency)))
     lines.append("  largest capture write wait %d cycles" % model.largest_capture_wait)
 
     data_start = model.data_blocks[8].last_beat_cycle
@@ -178,7 +178,7 @@ def report(grants_path=None):
     lone_model, _ = simulate(lone)
     lone_latency = latencies(lone_model)
     lines.append("")
-    lines.append("Lone data block latency: %s cycles against %d (steady state at line rate %d)" % (" ".join(str(x) for x in lone_latency), LATENCY_LIMIT, latency[-2]))
+    lines.append("Lone data block latency: %s cycles against %d (steady state at line rate %d)" % (" ".join(str(x) for x in lone_latency), LATENCY_LIMIT, latency[19]))
 
     # training then data with no idle gap
     lines.append("")

@@ -150,7 +150,8 @@ Open and unchecked
 
 Only one link seed was run per scenario, which is enough for timing
 because no grant depends on data values. Arrival patterns other than
-evenly spaced blocks, single bursts and pairs were not checked. The
-capacity right after a training sequence is exactly the line rate, so a
-front end that runs faster than 128 beats in 320 cycles on average will
-lose blocks after training.
+evenly spaced blocks, single bursts and pairs were not checked. With the
+completion rule the shortest block period that holds is 308 cycles right
+after a training sequence of 4 and 300 after idle cycles (report,
+Capacity), so the margin over the line rate right after training is
+about 4%. The capacity after a sequence of 8 is not in the report.
