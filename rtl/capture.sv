@@ -241,8 +241,12 @@ module capture (
     noise_next = noise_staging;
     count_next = count_staging;
     if (beat_valid && !first_beat && (kind_now == KIND_CONFIG)) begin
-      if (payload_index < 8'd4) begin
-        mask_next[64 * payload_index[1:0] +: 64] = beat_data;
+      // Each word goes through a constant part-select. Yosys writes a variable one as
+      // a select at a negative offset, which Verilator reads as zero.
+      for (int word = 0; word < 4; word++) begin
+        if (payload_index == 8'(word)) begin
+          mask_next[64 * word +: 64] = beat_data;
+        end
       end
       if (payload_index == 8'd0) begin
         noise_next = (beat_data[23:0] < {16'd0, NOISE_FLOOR}) ? {16'd0, NOISE_FLOOR} : beat_data[23:0];

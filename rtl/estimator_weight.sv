@@ -189,10 +189,11 @@ module estimator_weight #(
 
   // Stage 22: P shifted by t = s - 1 = u - 11 into a 17-bit window. The window holds
   // the shifted value exactly when P fits in u + 6 bits, that is when no two
-  // neighbouring bits differ at or above bit u + 5.
+  // neighbouring bits differ at or above bit u + 5. The sign extension reaches bit 79, so
+  // that the select stays inside the vector for every 6-bit position.
   function automatic logic [16:0] shift_window(input logic [PRODUCT_WIDTH-1:0] value, input logic [5:0] position);
-    logic [63:0] extended;
-    extended = {{(53 - PRODUCT_WIDTH){value[PRODUCT_WIDTH-1]}}, value, 11'd0};
+    logic [79:0] extended;
+    extended = {{(69 - PRODUCT_WIDTH){value[PRODUCT_WIDTH-1]}}, value, 11'd0};
     shift_window = extended[position +: 17];
   endfunction
 

@@ -22,3 +22,13 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[coverage.exclude]]
+module = "sched"
+text = ["if (entry.valid && fm_grant", "if (entry.valid && (entry.pass == 2'd3)", "if (entry.valid && im_grant"]
+reason = "These branches only feed the pass_barrier assertion. The grant rules hold every middle-pass read until the last write-back of the pass before, and every result read until the last write-back of pass 3, so no input reaches them."
+
+[[coverage.exclude]]
+module = "twiddle_rom"
+text = ["default: value = 15'd0;"]
+reason = "The butterfly looks up cosines at indices 0 to 63 and sines at 1 to 64, so no index above 64 reaches the table."
