@@ -22,3 +22,12 @@ Runs
      - n/a
      - n/a
      - Pipeline constants for line-rate training
+   * - synthesis and placement at 943 ps
+     - placement
+     - +10.1 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,210 um2 of cells and macros, 55% of the core
+     - Trial netlist: first synthesis and placement at 943 ps

@@ -1,0 +1,94 @@
+# albite_fde build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+
+DESIGN ?= albite_fde
+include flow/$(DESIGN)/setup.mk
+
+THREADS ?= 6
+BUILD_DIR ?= build/$(DESIGN_NAME)
+RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
+
+export DESIGN_NAME BLOCK_DIR BUILD_DIR RTL_FILES THREADS PLATFORM_DIR SITE
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE SYNTH_DONT_USE
+export TAP_CELL TIE_HIGH TIE_LOW ABC_DRIVER ABC_LOAD_FF SDC_FUNC SDC_SHIFT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCHED_INSTANCE
+
+LIB = flow/lib
+BLOCK_SETUP = flow/$(DESIGN)/setup.mk
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Each stage reruns only when the content of its inputs (and the variables it exports) changes.
+# The stamp holds a sha256 of both and is written after the stage succeeds.
+define stage
+	@mkdir -p $(BUILD_DIR)/$(1); \
+	digest=$$( (sha256sum $(2); env | grep -E '^(DESIGN_NAME|RTL_FILES|SLOW_LIBS|FAST_LIBS|DONT_USE|SYNTH_DONT_USE|TAP_CELL|SITE|.*_LAYER|SCHED_INSTANCE)=' | sort) | sha256sum | cut -d' ' -f1); \
+	stamp=$(BUILD_DIR)/$(1)/$(1).sha256; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(BUILD_DIR)/$(1)"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running"; \
+	  $(3) 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log; \
+	  echo $$digest > $$stamp; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan early flow clean-flow
+
+flow: place check-floorplan
+
+synth:
+	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) $(BLOCK_SETUP) $(LIB)/synth.tcl $(SDC_FUNC),yosys -q -l $(BUILD_DIR)/synth/yosys.log -c $(LIB)/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD_DIR)/synth/synth.v $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/floorplan.tcl $(LIB)/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl,$(OPENROAD) $(LIB)/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD_DIR)/floorplan/floorplan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/pdn.tcl flow/$(DESIGN)/pdn.tcl,$(OPENROAD) $(LIB)/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(BUILD_DIR)/pdn/pdn.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/place.tcl flow/$(DESIGN)/place.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/place.tcl)
+
+check-floorplan: place
+	$(OPENROAD) flow/check/floorplan_check.tcl
+
+early: place
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place/place.odb
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
+
+# verification
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model cases bench mutants coverage fourstate ci
+
+model:
+	cd model && python3 albite_model.py selftest
+	cd model && python3 albite_model.py report --output ../runs/model_report.txt
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# The signoff runs end with PARTIAL (exit 0) or FAIL (exit 1), so a miss stops the target.
+ci:
+	cd model && python3 albite_model.py selftest
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	bash tests/fourstate/run.sh
+	$(MAKE) place check-floorplan early

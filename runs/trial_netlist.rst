@@ -1,0 +1,73 @@
+Trial netlist: first synthesis and placement at 943 ps
+======================================================
+
+We synthesized the full RTL (every unit and all 13 SRAMs) at the slow
+corner and placed it on the plan's floorplan with ``make place``, then
+held the result to the floorplan targets with ``make check-floorplan``.
+These are the runs that the targets table of the README quotes.
+
+Synthesis
+---------
+
+The netlist has 108,159 cells and 13,893 flops against the planned
+50,000 cells (runs/place/synth_cells.rpt). The locked setting allows
+150,000 at synthesis, so the size check passes, but the plan's estimate
+was about half the real figure. Single-module mappings put each
+``fft_engine`` at about 21,700 cells, the equalizer at 19,200 and the
+estimator at 15,000, because the 28 16-bit-class multipliers cost about
+1,000 cells each. We corrected the planned size rather than the design.
+Synthesis maps to LVT and RVT only and leaves SLVT to timing repair, so
+the share of SLVT cells stays far below the 28% limit.
+
+Floorplan and placement
+-----------------------
+
+The die is 160.38 by 240.57 um (1.5:1, long edge west), and the core
+holds the synthesized cells and the macros at 51.9%. Placement ends at
+55% utilization. The macro strip, ``ref_ram`` 20.15 um west of it, the pin
+order on the west edge and the south pins all pass the floorplan check,
+and 18 of 105,646 cells are SLVT.
+
+Setup at SS with the SDC's derates and uncertainty, ideal clocks and
+placement wire estimates::
+
+  worst slack max 10.1
+  tns max 0.0
+
+The first placement of this RTL, before the capture and estimator fixes
+for the Yosys reading, ended at +0.4 ps, and the run before the last one
+at -15.3 ps (TNS -25.7 ps) with slew misses on a high-fanout net. The
+last run repaired those and ends with no slew or capacitance miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Slew misses
+   * - placement before the Yosys-reading fixes
+     - +0.4
+     - 0
+     - 117
+   * - placement after them
+     - -15.3
+     - -25.7
+     - 8
+   * - placement with the repair settings committed here
+     - +10.1
+     - 0
+     - 0
+
+The worst path (runs/place/worst_paths.rpt) runs through the inverse
+butterfly's twiddle multiply into its result register. The worst grant
+loop path (runs/place/sched_paths.rpt) ends at ``p0f_order_ready`` in
+``sched`` with 22.4 ps of slack, against the 80 ps that the plan keeps for
+the change order. That margin is not met yet.
+
+Not checked
+-----------
+
+These figures use ideal clocks and estimated wires. Hold, the clock
+tree, routing, congestion and scan chains were not run. The SRAMs have a
+typical view only, so every SRAM path here is an estimate.
