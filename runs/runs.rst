@@ -31,3 +31,12 @@ Runs
      - not run
      - 20,210 um2 of cells and macros, 55% of the core
      - Trial netlist: first synthesis and placement at 943 ps
+   * - scheduler fence at mid-height
+     - global placement (stopped)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
+     - Scheduler fence trial
