@@ -398,8 +398,9 @@ of which 4,472 µm² are macros, so the standard cells take about 14,500
 µm² before scan insertion and hold buffers, well above the plan's 6,000
 µm². The floorplan script sizes the core from the synthesized cells and
 macros at the same 52% and 1.5:1, so the core grows with them, and the
-outline is frozen at RTL freeze. The floorplan run set the core to N by
-N µm (see the run record).
+outline is frozen at RTL freeze. The floorplan run set the die to
+160.38 by 240.57 µm and the core to 156.06 by 236.25 µm, at 51.9%
+(run record "Trial netlist").
 
 Macro strip
 ~~~~~~~~~~~
@@ -445,8 +446,8 @@ enable, chip enable and clock), and a macro row offers 21.6 / 0.064 =
 µm) stands in the estimator region at mid height, at least 20 µm west
 of the inner column. Placed against ``est0``'s pin face it would block
 M1 to M4 over 42 µm and put 490 to 530 nets on about 492 usable M6
-tracks. The global-route congestion map at the strip showed N overflow
-(see the run record).
+tracks. The global-route congestion map at the strip has not been
+made yet.
 
 The logic fills the western two thirds in data-flow order from north to
 south: capture and the forward engine, then the scheduler and the
@@ -487,8 +488,8 @@ M8 and M9 carry the power mesh, with straps down to the M1 and M2 rails
 and a macro grid on M5 over the strip. Static IR drop is held to 2% per
 rail. For the analysis each 128x64 macro draws 2.5 mW and the 256x32
 macro 1 mW, which is 12 × 2.5 + 1 = 31 mW for the memories. The logic
-power comes from the ``workload`` run's activity, which gave N mW (see the
-run record).
+power will come from the ``workload`` run's activity on the final
+netlist, which has not been run yet.
 
 Timing budget
 -------------
@@ -539,9 +540,10 @@ and 50 ps of setup and of hold on every input (55 ps derated).
 
 Placed slow-corner timing, with scan, clock gates, OCV and uncertainty,
 must come within 5% of the period (47 ps) in the trial netlist. The
-placement run gave a worst slack of N ps, and N ps on the grant loop
-(see the run record). Hold at FF after the clock tree gave a worst slack
-of N ps with N hold buffers (see the run record).
+placement run gave a worst slack of +10.1 ps, and 22.4 ps on the grant
+loop against the 80 ps kept for the change order (run record "Trial
+netlist"), so the loop's margin is not met yet. Hold at FF after the
+clock tree has not been run yet.
 
 Test
 ----
@@ -552,8 +554,8 @@ pin. The clock gates pass the clock while ``scan_en`` is high, so every
 flop shifts. Reset is synchronous, so shift needs no reset bypass. The
 SRAMs are not scanned. Scan shift leaves random data in them, so leaving
 the ``shift`` mode needs a reset and a full configuration before the
-weights are valid again. Scan insertion gave N flops, at most N to a
-chain (see the run record).
+weights are valid again. The floorplan stage swaps all 13,893 flops to
+scan flops. The chains are not stitched yet.
 
 Change order readiness
 ----------------------
