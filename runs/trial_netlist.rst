@@ -65,6 +65,22 @@ loop path (runs/place/sched_paths.rpt) ends at ``p0f_order_ready`` in
 ``sched`` with 22.4 ps of slack, against the 80 ps that the plan keeps for
 the change order. That margin is not met yet.
 
+Floorplan check on a bad input
+------------------------------
+
+To see the check fail, we fed it a copy of an earlier placed database
+with ``s_axis_tdata[0]`` and ``[1]`` swapped and ``cap1`` mirrored
+(``CHECK_DB=... make check-floorplan``). It stops with exit status 1::
+
+  FAIL orientation            cap1 MY FIRM
+  FAIL outer_column           cap1, fe1, fe3, est1, ie1, ie3 from the north at x = 124.544 um
+  FAIL channel                -10.54 um between the columns (6), outer column 16.96 um from the core's east edge
+  FAIL west_pins              136 stream pins in order from the north, 1 out of place {s_axis_tdata[1]}
+  floorplan check: 4 failed
+
+On the placed database of this run every item passes, and the scan
+chains are reported as not checked because they are not stitched yet.
+
 Not checked
 -----------
 
