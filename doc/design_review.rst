@@ -169,7 +169,7 @@ Specification now carries that figure as the planned size.
        the one exception to the rule, their wire is budgeted in the
        loop, and the 80-ps margin for the change order comes on top.
      - placement timing of the grant paths with their wire delay
-     - open: 22.4 ps on the grant loop at placement against 80 ps (run record "Trial netlist")
+     - passed at placement (run record "Trial netlist"): 90.5 ps on the grant loop with its wire estimates; routed timing not run
    * - R13
      - The locked cell limit of 100,000 sets a synthesis bar of
        150,000.

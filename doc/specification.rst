@@ -540,9 +540,9 @@ and 50 ps of setup and of hold on every input (55 ps derated).
 
 Placed slow-corner timing, with scan, clock gates, OCV and uncertainty,
 must come within 5% of the period (47 ps) in the trial netlist. The
-placement run gave a worst slack of +10.1 ps, and 22.4 ps on the grant
-loop against the 80 ps kept for the change order (run record "Trial
-netlist"), so the loop's margin is not met yet. Hold at FF after the
+placement run gave a worst slack of +10.1 ps, and 90.5 ps on the grant
+loop, whose registers are repaired against 80 ps of extra setup
+uncertainty for the change order (run record "Trial netlist"). Hold at FF after the
 clock tree has not been run yet.
 
 Test

@@ -22,7 +22,7 @@ Runs
      - n/a
      - n/a
      - Pipeline constants for line-rate training
-   * - synthesis and placement at 943 ps
+   * - synthesis and placement at 943 ps, with the grant-loop margin
      - placement
      - +10.1 ps
      - 0

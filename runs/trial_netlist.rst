@@ -54,16 +54,58 @@ last run repaired those and ends with no slew or capacitance miss.
      - -15.3
      - -25.7
      - 8
-   * - placement with the repair settings committed here
+   * - placement with the slew repair settings
+     - +10.1
+     - 0
+     - 0
+   * - the same with the grant-loop margin (committed here)
      - +10.1
      - 0
      - 0
 
 The worst path (runs/place/worst_paths.rpt) runs through the inverse
-butterfly's twiddle multiply into its result register. The worst grant
-loop path (runs/place/sched_paths.rpt) ends at ``p0f_order_ready`` in
-``sched`` with 22.4 ps of slack, against the 80 ps that the plan keeps for
-the change order. That margin is not met yet.
+butterfly's twiddle multiply into its result register.
+
+Grant loop margin
+-----------------
+
+Without a margin, the worst grant-loop path ended at ``p0f_order_ready``
+in ``sched`` with 22.4 ps of slack, against the 80 ps that the plan keeps
+for the change order. A fence that pulled ``sched`` to mid-height failed
+(run record "Scheduler fence trial"). The placement stage now repairs the
+registers that end the loop, ``sched``'s own and the SRAM wrappers' input
+registers, against 80 ps more setup uncertainty, and takes the extra off
+before its reports. Total setup is unchanged at +10.1 ps, 100 of 105,665
+cells are SLVT, and the loop's endpoints now have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack before (ps)
+     - Worst slack after (ps)
+   * - ``sched`` registers
+     - 22.4
+     - 90.5
+   * - ``fe0`` to ``fe3`` input registers
+     - not reported
+     - 102.4
+   * - ``est0``, ``est1`` input registers
+     - not reported
+     - 97.2
+   * - ``ref_ram`` input registers
+     - not reported
+     - 129.9
+   * - ``ie0`` to ``ie3`` input registers
+     - not reported
+     - 282.6
+   * - ``cap0``, ``cap1`` input registers
+     - not reported
+     - 418.7
+
+The wrapper figures come from a separate OpenSTA session on the placed
+database with the same SDC and placement wire estimates. The density
+around ``sched`` is 53.8%, below 60%.
 
 Floorplan check on a bad input
 ------------------------------

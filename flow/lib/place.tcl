@@ -63,6 +63,13 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+# grant loop margin
+# The change order adds logic inside sched's one-cycle grant loop, so the registers that end the
+# loop (sched's own and the SRAM wrappers') are repaired against 80 ps more setup uncertainty.
+# The extra is taken off again before the reports.
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
+
 # setup repair
 # Each round aims 10 ps past zero, because legalization moves cells after it. A second round picks
 # up what legalization and mirroring moved, and the last repair_design clears the slews that the
@@ -75,6 +82,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_design
 detailed_placement
 check_placement -verbose
+unset_clock_uncertainty -setup $loop_pins
 estimate_parasitics -placement
 
 # reports
