@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan early flow clean-flow
+.PHONY: synth floorplan pdn place scan cts grt route gds views check-floorplan early flow clean-flow
 
 flow: place check-floorplan
 
@@ -52,6 +52,25 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,$(BUILD_DIR)/pdn/pdn.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/place.tcl flow/$(DESIGN)/place.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/place.tcl)
 
+scan: place
+	$(call stage,scan,$(BUILD_DIR)/place/place.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/scan_stitch.tcl,$(OPENROAD) $(LIB)/scan.tcl)
+
+cts: scan
+	$(call stage,cts,$(BUILD_DIR)/scan/scan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(BUILD_DIR)/cts/cts.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/grt.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/grt.tcl)
+
+route: grt
+	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)
+
+# The GDS is streamed again on every run, so it always follows the database.
+gds: route
+	bash $(LIB)/gds.sh $(BUILD_DIR)/route/final.odb $(BUILD_DIR)/route/final.gds
+
+views: gds
+	$(call stage,views,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(BUILD_DIR)/route/final.odb $(BUILD_DIR)/views)
+
 check-floorplan: place
 	$(OPENROAD) flow/check/floorplan_check.tcl
 
@@ -59,7 +78,7 @@ early: place
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place/place.odb
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route
 
 # verification
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml

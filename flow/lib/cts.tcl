@@ -1,0 +1,97 @@
+# Clock tree stage, with timing repair at both corners after the tree
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+
+load_stage_corners scan
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+# scan_en is a constant in the functional mode, and sign-off times it against the shift clock, so
+# its setup paths at the core period are left out of repair. Its hold paths stay in.
+set_false_path -setup -from [get_ports scan_en]
+set_wire_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+
+source $::env(BLOCK_DIR)/clock.tcl
+estimate_parasitics -placement
+detailed_placement
+
+# constraints after the tree
+# The port budgets count from the mean clock arrival, which is only known once the tree is built,
+# so the SDC is read again with propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+# scan_en is a constant in the functional mode, and sign-off times it against the shift clock, so
+# its setup paths at the core period are left out of repair. Its hold paths stay in.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+set reports $::build/cts
+file mkdir $reports
+report_clock_skew -setup -scenes slow -digits 1 > $reports/skew_before_repair.rpt
+report_worst_slack -max -digits 1 >> $reports/skew_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/skew_before_repair.rpt
+
+# setup repair
+# The grant loop keeps its 80 ps margin for the change order, as at placement.
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+detailed_placement
+estimate_parasitics -placement
+unset_clock_uncertainty -setup $loop_pins
+
+# hold repair
+# The SRAMs' typical-only view asks for 50 ps of hold at every input, so the fast corner needs
+# buffers there. Their count is reported for the design review.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 10 -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set added 0
+set on_sram 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        continue
+    }
+    incr added
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr on_sram
+            break
+        }
+    }
+}
+
+# reports
+# Slow corner for setup and fast corner for hold, with the SDC's derates and uncertainty, wires
+# estimated from placement and the clock tree propagated.
+report_worst_slack -max -digits 1 > $reports/timing.rpt
+report_tns -max -digits 1 >> $reports/timing.rpt
+report_worst_slack -min -digits 1 >> $reports/timing.rpt
+report_tns -min -digits 1 >> $reports/timing.rpt
+set summary [open $reports/hold_cells.rpt w]
+puts $summary "hold_repair_cells $added"
+puts $summary "hold_repair_cells_at_sram_inputs $on_sram"
+close $summary
+report_clock_skew -setup -scenes slow -digits 1 > $reports/skew.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_hold.rpt
+report_checks -path_delay max -to [get_pins $::env(SCHED_INSTANCE).*/D] -fields {fanout cap} -digits 1 > $reports/sched_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+global_connect
+save_stage cts

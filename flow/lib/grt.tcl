@@ -1,0 +1,57 @@
+# Global routing stage: congestion, repair on routed-wire estimates, antennas
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+
+load_stage_corners cts
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+# scan_en is a constant in the functional mode, and sign-off times it against the shift clock, so
+# its setup paths at the core period are left out of repair. Its hold paths stay in.
+set_false_path -setup -from [get_ports scan_en]
+set_wire_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+set reports $::build/grt
+file mkdir $reports
+
+# global route
+# A quarter of every layer's tracks is held back for detailed routing's own detours and pin access.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/before_repair.rpt
+report_tns -digits 1 >> $reports/before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/before_repair.rpt
+
+# repair on routed wires
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+unset_clock_uncertainty -setup $loop_pins
+repair_timing -hold -hold_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+
+# antennas
+repair_antennas -iterations 3
+check_placement -verbose
+check_antennas -report_file $reports/antennas.rpt
+estimate_parasitics -global_routing
+
+# reports
+# Both corners, with wires estimated from the global routes and the clock tree propagated.
+report_worst_slack -max -digits 1 > $reports/timing.rpt
+report_tns -max -digits 1 >> $reports/timing.rpt
+report_worst_slack -min -digits 1 >> $reports/timing.rpt
+report_tns -min -digits 1 >> $reports/timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_hold.rpt
+report_checks -path_delay max -to [get_pins $::env(SCHED_INSTANCE).*/D] -fields {fanout cap} -digits 1 > $reports/sched_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+global_connect
+save_stage grt
