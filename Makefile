@@ -7,12 +7,13 @@ DESIGN ?= albite_fde
 include flow/$(DESIGN)/setup.mk
 
 THREADS ?= 6
+PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN_NAME)
 RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 export DESIGN_NAME BLOCK_DIR BUILD_DIR RTL_FILES THREADS PLATFORM_DIR SITE
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE SYNTH_DONT_USE
-export TAP_CELL TIE_HIGH TIE_LOW ABC_DRIVER ABC_LOAD_FF SDC_FUNC SDC_SHIFT
+export PYTHON_EXE TAP_CELL TIE_HIGH TIE_LOW ABC_DRIVER ABC_LOAD_FF SDC_FUNC SDC_SHIFT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCHED_INSTANCE
 
 LIB = flow/lib
@@ -36,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt route gds views check-floorplan early flow clean-flow
+.PHONY: synth floorplan pdn place scan cts grt congestion route gds views image check-floorplan check-cts check-route early flow clean-flow
 
 flow: place check-floorplan
 
@@ -64,6 +65,9 @@ grt: cts
 route: grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)
 
+congestion: grt
+	$(OPENROAD) $(LIB)/congestion_run.tcl
+
 # The GDS is streamed again on every run, so it always follows the database.
 gds: route
 	bash $(LIB)/gds.sh $(BUILD_DIR)/route/final.odb $(BUILD_DIR)/route/final.gds
@@ -74,17 +78,28 @@ views: gds
 check-floorplan: place
 	$(OPENROAD) flow/check/floorplan_check.tcl
 
+check-cts: cts
+	bash flow/check/run_checks.sh cts
+
+check-route: route
+	bash flow/check/run_checks.sh route
+
 early: place
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place/place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route
 
+# layout picture of a stage's database
+IMAGE_STAGE ?= place
+image:
+	bash $(LIB)/image.sh $(BUILD_DIR)/$(IMAGE_STAGE)/$(IMAGE_STAGE).odb runs/$(IMAGE_STAGE).png
+
 # verification
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model cases bench mutants coverage fourstate ci
+.PHONY: model cases bench mutants coverage fourstate scan-sim signoff ci
 
 model:
 	cd model && python3 albite_model.py selftest
@@ -104,6 +119,20 @@ coverage:
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+scan-sim: route
+	bash tests/scan/run.sh $(BUILD_DIR)/route/final.v $(BUILD_DIR)/scan/chains.txt
+
+# Everything from a clean checkout to GDS and the views, then the sign-off command and the
+# project's own checks. Each of them runs even when one before it fails, and the target fails
+# at the end if any did.
+signoff: gds views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
+	bash flow/check/run_checks.sh route || failed=1; \
+	bash tests/scan/run.sh $(BUILD_DIR)/route/final.v $(BUILD_DIR)/scan/chains.txt || failed=1; \
+	bash tests/fourstate/run.sh || failed=1; \
+	exit $$failed
 
 # The signoff runs end with PARTIAL (exit 0) or FAIL (exit 1), so a miss stops the target.
 ci:

@@ -32,3 +32,9 @@ reason = "These branches only feed the pass_barrier assertion. The grant rules h
 module = "twiddle_rom"
 text = ["default: value = 15'd0;"]
 reason = "The butterfly looks up cosines at indices 0 to 63 and sines at 1 to 64, so no index above 64 reaches the table."
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flops are swapped in at the floorplan and stitched into 16 chains after placement, so scan_out is tied low in the RTL and the synthesized netlist."

@@ -1,12 +1,31 @@
-# Floorplan and scan targets on the placed database (another one by CHECK_DB, e.g. to see it fail)
+# Floorplan and scan targets on the placed database, or on another stage's by CHECK_DB
+# Seen to fail on copies of a trial clock-tree database: m_axis_tdata[5] moved 3 um north (west_pins,
+# frozen_pins), fe1's SRAM turned to MY (orientation, frozen_macros), and the copy read as a routed
+# database without wires (signal_wiring).
 source flow/lib/common.tcl
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::build/place/place.odb"}]
+# database
+# CHECK_DB is a stage name (place, cts, route) or a path. A path takes its stage from its folder's
+# name, or from CHECK_STAGE for a copy kept elsewhere.
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "place"}]
+if {[regexp {^[a-z]+$} $database]} {
+    set stage $database
+    set database [expr {$stage eq "route" ? "$::build/route/final.odb" : "$::build/$stage/$stage.odb"}]
+} elseif {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+} else {
+    set stage [file tail [file dirname $database]]
+}
+if {$stage ni {place cts route}} {
+    puts "FAIL stage: $stage is not place, cts or route (CHECK_STAGE names it for a database outside build/)"
+    exit 1
+}
 if {![file exists $database]} {
     puts "FAIL database: $database is missing"
     exit 1
 }
 read_db $database
+puts "info $stage database $database"
 set block [ord::get_db_block]
 set failures 0
 
@@ -62,13 +81,16 @@ set start [expr {100.0 * $start_area / $core_area}]
 result [expr {abs($start - 52.0) <= 1.0 && ![llength $missing]}] start_utilization \
     [format "%.1f%% of a %.0f um2 core (52%%)%s" $start $core_area [expr {[llength $missing] ? ", unknown cells $missing" : ""}]]
 
+# Fill and decap cells (LEF class CORE SPACER) are left out of the utilization and the density.
 set placed_area 0.0
 set cells 0
 set slvt 0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [dict get $masters [$master getName]]}]
+    if {[$master getType] ne "CORE_SPACER"} {
+        set placed_area [expr {$placed_area + [dict get $masters [$master getName]]}]
+    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
@@ -80,8 +102,8 @@ foreach inst [$block getInsts] {
         incr slvt
     }
 }
-puts [format "info placed utilization %.1f%% (cells, taps and macros over the core), %d unplaced" \
-    [expr {100.0 * $placed_area / $core_area}] $unplaced]
+puts [format "info %s utilization %.1f%% (cells, taps and macros over the core, 52%% at the start), %d unplaced" \
+    [expr {$stage eq "route" ? "final" : "placed"}] [expr {100.0 * $placed_area / $core_area}] $unplaced]
 
 # macros
 proc macro_of {wrapper} {
@@ -159,15 +181,18 @@ if {[dict size $macros] == 13} {
 
     # SRAM input registers
     # Each 128x64 wrapper's input registers stand within 10 um west of the inner column's halo.
+    # Hold buffers can stand between a register and its SRAM pin, so the trace goes up to 16 cells deep.
     set far {}
     set registers 0
+    set untraced {}
     foreach wrapper [concat $inner $outer] {
         foreach iterm [[dict get $macros $wrapper] getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
                 continue
             }
             set net [$iterm getNet]
-            for {set depth 0} {$depth < 5} {incr depth} {
+            set found 0
+            for {set depth 0} {$depth < 16} {incr depth} {
                 set driver [$net getFirstOutput]
                 if {$driver eq "NULL"} {
                     break
@@ -175,6 +200,7 @@ if {[dict size $macros] == 13} {
                 set inst [$driver getInst]
                 if {[[$inst getMaster] isSequential]} {
                     incr registers
+                    set found 1
                     if {[lindex [box $inst] 0] < $strip - 10.0} {
                         lappend far [$inst getName]
                     }
@@ -191,9 +217,13 @@ if {[dict size $macros] == 13} {
                 }
                 set net [[lindex $inputs 0] getNet]
             }
+            if {!$found} {
+                lappend untraced "$wrapper/[[$iterm getMTerm] getName]"
+            }
         }
     }
-    result [expr {$registers > 0 && ![llength $far]}] sram_registers "$registers input registers, [llength $far] beyond 10 um [lrange $far 0 2]"
+    result [expr {$registers > 0 && ![llength $far] && ![llength $untraced]}] sram_registers \
+        "$registers input registers, [llength $far] beyond 10 um, [llength $untraced] inputs without one [lrange [concat $far $untraced] 0 2]"
 }
 
 # pins
@@ -328,7 +358,7 @@ if {[llength $xs] < 10} {
     set window_top [expr {min($core_top, $centre_y + 15.0)}]
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
             continue
         }
         lassign [box $inst] left bottom right top
@@ -369,8 +399,10 @@ foreach inst [$block getInsts] {
 }
 result [expr {$other_flops == 0 && [dict size $scan_flops] > 0}] scan_flops "[dict size $scan_flops] scan flops, $other_flops flops without scan"
 
+# Hold repair after the clock tree puts up to eight buffers on a scan input, so the trace reaches
+# 32 cells back.
 proc source_of {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }
@@ -428,8 +460,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     lappend lengths $length
 }
-if {$stitched == 0} {
+if {$stitched == 0 && $stage eq "place"} {
     puts [format "%-4s %-22s %s" "--" scan_chains "not checked: no scan_out is driven by a scan flop yet, the chains are not stitched"]
+} elseif {$stitched == 0} {
+    result 0 scan_chains "no scan_out is driven by a scan flop, the chains are not stitched"
 } else {
     set unchained 0
     dict for {name seen} $scan_flops {
@@ -440,6 +474,72 @@ if {$stitched == 0} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     result [expr {$stitched == 16 && ![llength $broken] && $unchained == 0 && $spread <= 1}] scan_chains \
         "$stitched of 16 chains, lengths [lsort -integer -unique $lengths], $unchained flops outside, [lrange $broken 0 2]"
+}
+
+# unchanged since the floorplan
+# Macros, pins and rows must stand exactly where the floorplan stage put them. The rows carry the
+# keep-outs around the strip, so an added or widened row would open them to cells.
+set reference [odb::dbDatabase_create]
+set floorplan $::build/floorplan/floorplan.odb
+if {![file exists $floorplan] || [catch {odb::read_db $reference $floorplan}]} {
+    result 0 frozen "$floorplan can't be read"
+} else {
+    set original [[$reference getChip] getBlock]
+    set moved {}
+    foreach inst [$original getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set now [$block findInst [$inst getName]]
+        if {$now eq "NULL" || [$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient]} {
+            lappend moved [$inst getName]
+        }
+    }
+    result [expr {![llength $moved]}] frozen_macros "[llength $moved] of 13 macros moved or turned since the floorplan [lrange $moved 0 2]"
+
+    set moved {}
+    foreach bterm [$original getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} {
+            lappend moved [$bterm getName]
+            continue
+        }
+        set bounds [$bterm getBBox]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        if {[pin_box [$bterm getName]] ne [list [um [$bounds xMin]] [um [$bounds yMin]] [um [$bounds xMax]] [um [$bounds yMax]] $layer]} {
+            lappend moved [$bterm getName]
+        }
+    }
+    result [expr {![llength $moved]}] frozen_pins "[llength [$original getBTerms]] pins, [llength $moved] moved since the floorplan [lrange $moved 0 4]"
+
+    proc rows {block} {
+        set found {}
+        foreach row [$block getRows] {
+            lappend found [list [$row getOrigin] [$row getSiteCount] [$row getOrient]]
+        }
+        return [lsort $found]
+    }
+    set was [rows $original]
+    set now [rows $block]
+    result [expr {$was eq $now}] frozen_rows "[llength $now] rows, [llength $was] at the floorplan[expr {$was eq $now ? "" : ", rows differ"}]"
+}
+
+# signal wiring
+# Which layers the signal wires use is judged by sign-off's routing check, with M7 as its top
+# layer. Here a routed database must hold signal wiring at all.
+if {$stage eq "route"} {
+    set wired 0
+    set bare 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            incr wired
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr bare
+        }
+    }
+    result [expr {$wired > 0}] signal_wiring "$wired signal nets wired, $bare with two or more pins and no wire"
 }
 
 # settings of the flow

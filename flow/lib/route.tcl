@@ -9,9 +9,9 @@ set reports $::build/route
 file mkdir $reports
 
 # detailed route
-detailed_route -output_drc $reports/drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -save_guide_updates -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1
 
 # fill, largest first
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
