@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt congestion route gds views image check-floorplan check-cts check-route early flow clean-flow
+.PHONY: synth floorplan pdn place scan cts grt congestion route eco gds views image check-floorplan check-cts check-route early flow clean-flow
 
 flow: place check-floorplan
 
@@ -65,15 +65,18 @@ grt: cts
 route: grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)
 
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/eco.tcl)
+
 congestion: grt
 	$(OPENROAD) $(LIB)/congestion_run.tcl
 
 # The GDS is streamed again on every run, so it always follows the database.
-gds: route
-	bash $(LIB)/gds.sh $(BUILD_DIR)/route/final.odb $(BUILD_DIR)/route/final.gds
+gds: eco
+	bash $(LIB)/gds.sh $(BUILD_DIR)/eco/final.odb $(BUILD_DIR)/eco/final.gds
 
 views: gds
-	$(call stage,views,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(BUILD_DIR)/route/final.odb $(BUILD_DIR)/views)
+	$(call stage,views,$(BUILD_DIR)/eco/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(BUILD_DIR)/eco/final.odb $(BUILD_DIR)/views)
 
 check-floorplan: place
 	$(OPENROAD) flow/check/floorplan_check.tcl
@@ -81,8 +84,8 @@ check-floorplan: place
 check-cts: cts
 	bash flow/check/run_checks.sh cts
 
-check-route: route
-	bash flow/check/run_checks.sh route
+check-route: eco
+	CHECK_STAGE=route bash flow/check/run_checks.sh $(BUILD_DIR)/eco/final.odb
 
 early: place
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place/place.odb
@@ -90,10 +93,11 @@ early: place
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/grt $(BUILD_DIR)/route
 
-# layout picture of a stage's database
-IMAGE_STAGE ?= place
+# layout picture of the routed database, or of IMAGE_DB
+IMAGE_DB ?= $(BUILD_DIR)/eco/final.odb
+IMAGE ?= runs/route.png
 image:
-	bash $(LIB)/image.sh $(BUILD_DIR)/$(IMAGE_STAGE)/$(IMAGE_STAGE).odb runs/$(IMAGE_STAGE).png
+	bash $(LIB)/image.sh $(IMAGE_DB) $(IMAGE)
 
 # verification
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
@@ -120,8 +124,8 @@ coverage:
 fourstate:
 	bash tests/fourstate/run.sh
 
-scan-sim: route
-	bash tests/scan/run.sh $(BUILD_DIR)/route/final.v $(BUILD_DIR)/scan/chains.txt
+scan-sim: eco
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/eco/chains.txt
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks. Each of them runs even when one before it fails, and the target fails
@@ -129,8 +133,8 @@ scan-sim: route
 signoff: gds views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
-	bash flow/check/run_checks.sh route || failed=1; \
-	bash tests/scan/run.sh $(BUILD_DIR)/route/final.v $(BUILD_DIR)/scan/chains.txt || failed=1; \
+	CHECK_STAGE=route bash flow/check/run_checks.sh $(BUILD_DIR)/eco/final.odb || failed=1; \
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/eco/chains.txt || failed=1; \
 	bash tests/fourstate/run.sh || failed=1; \
 	exit $$failed
 

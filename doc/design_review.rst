@@ -159,7 +159,9 @@ Specification now carries that figure as the planned size.
      - moderate
      - ``ref`` stands at least 20 µm west of the inner column.
      - global-route congestion map at the strip, with no overflow
-     - open, global-route congestion map not yet run
+     - passed at global route (run record "First full pass"): no overflow on any layer, M6
+       over the inner column at 26.2% and the channel at 17.8% to 24.3% on M3 to M6 in the
+       congestion map, whose only hot spots are the macros' pin faces
    * - R12
      - With ``sched`` at mid height, eight wrappers are 64 to 114 µm
        away. The 60-µm rule forbids that for a one-cycle loop, and the

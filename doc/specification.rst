@@ -402,6 +402,31 @@ outline is frozen at RTL freeze. The floorplan run set the die to
 160.38 by 240.57 µm and the core to 156.06 by 236.25 µm, at 51.9%
 (run record "Trial netlist").
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first full pass on, with the outline that
+the 52% starting utilization gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+     - Area
+   * - die
+     - 160.38 µm
+     - 240.57 µm
+     - 38,582.6 µm²
+   * - core
+     - 156.06 µm
+     - 236.25 µm
+     - 36,869.2 µm²
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and the floorplan check fails if a change would move the outline.
+
 Macro strip
 ~~~~~~~~~~~
 

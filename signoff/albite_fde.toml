@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/albite_fde/synth/synth.v"
-odb = "build/albite_fde/route/final.odb"
-gds = "build/albite_fde/route/final.gds"
+odb = "build/albite_fde/eco/final.odb"
+gds = "build/albite_fde/eco/final.gds"
 
 [[mode]]
 name = "func"

@@ -56,6 +56,23 @@ set aspect [expr {($die_top - $die_bottom) / ($die_right - $die_left)}]
 result [expr {abs($aspect - 1.5) < 0.005}] outline [format "die %.2f x %.2f um, height/width %.3f (1.5)" \
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
 
+# frozen outline
+# The outline was fixed at RTL freeze. The floorplan still sizes the core from the synthesized
+# cells, so an RTL change that would move it stops here. With the die height set one row
+# taller here, the check fails (FAIL frozen_outline).
+set frozen_die {160.38 240.57}
+set frozen_core {156.06 236.25}
+set die_size [list [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+set core_size [list [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+set same 1
+foreach measured [concat $die_size $core_size] frozen [concat $frozen_die $frozen_core] {
+    if {abs($measured - $frozen) > 0.005} {
+        set same 0
+    }
+}
+result $same frozen_outline [format "die %.2f x %.2f um, core %.2f x %.2f um (frozen: die %s, core %s)" \
+    {*}$die_size {*}$core_size [join $frozen_die " x "] [join $frozen_core " x "]]
+
 # starting utilization
 # The synthesized netlist's standard cells plus the macros, over the core, must be 52% (within 1%).
 set masters {}

@@ -13,9 +13,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1
 
+write_db $reports/routed.odb
+
 # fill, largest first
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each row segment takes the filler of its cells' threshold voltage, so every flavor is listed.
+set fillers {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/antennas.rpt
