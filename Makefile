@@ -66,7 +66,7 @@ route: grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)
 
 eco: route
-	$(call stage,eco,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/eco.tcl)
+	$(call stage,eco,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/eco_apply.tcl flow/$(DESIGN)/eco.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/eco.tcl && $(OPENROAD) $(LIB)/eco_apply.tcl)
 
 congestion: grt
 	$(OPENROAD) $(LIB)/congestion_run.tcl
@@ -125,7 +125,7 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 scan-sim: eco
-	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/eco/chains.txt
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/scan/chains.txt
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks. Each of them runs even when one before it fails, and the target fails
@@ -134,7 +134,7 @@ signoff: gds views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
 	CHECK_STAGE=route bash flow/check/run_checks.sh $(BUILD_DIR)/eco/final.odb || failed=1; \
-	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/eco/chains.txt || failed=1; \
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/scan/chains.txt || failed=1; \
 	bash tests/fourstate/run.sh || failed=1; \
 	exit $$failed
 

@@ -150,8 +150,11 @@ Specification now carries that figure as the planned size.
        registers, the outer column's registers stand west of the inner
        column, and the hold buffers are in the area estimate.
      - FF hold after the clock tree, with the hold-buffer count
-     - open, FF hold after the clock tree and the hold-buffer count
-       not yet run
+     - open (run records "Clock tree and scan order" and "First full
+       pass"): the SRAM clock pins come out 30.4 ps ahead of their input
+       registers at SS (8.3 ps at FF), hold repair put 295 of its 3,973
+       buffers at SRAM inputs, and sign-off at FF misses hold by 1.1 ps
+       on one scan input, with no SRAM input among the misses
    * - R11
      - M5 and M7 run vertically, so only M6 crosses the strip. With
        ``ref`` (42 µm tall, blocking M1 to M4) against ``est0``'s pin
@@ -171,7 +174,9 @@ Specification now carries that figure as the planned size.
        the one exception to the rule, their wire is budgeted in the
        loop, and the 80-ps margin for the change order comes on top.
      - placement timing of the grant paths with their wire delay
-     - passed at placement (run record "Trial netlist"): 90.5 ps on the grant loop with its wire estimates; routed timing not run
+     - passed (run records "Trial netlist" and "First full pass"): 90.5 ps on the grant
+       loop at placement, 86.7 ps at global route, and in sign-off's routed timing at SS
+       115 ps at ``sched`` and 100 ps at the wrapper registers
    * - R13
      - The locked cell limit of 100,000 sets a synthesis bar of
        150,000.

@@ -498,13 +498,44 @@ scan inputs and outputs spread along the edge. Signals use M1 to M7.
 Clocking
 --------
 
-One tree is built from the clock mux output at the south centre. The
-trunk uses a non-default routing rule with wider wire and spacing. The
-SRAM clock pins are tapped about 30 ps ahead of the wrapper registers.
-That adds 30 ps to the SRAM input hold margin and to the read paths,
-and costs the short input paths 30 ps of setup, which they have to
-spare. Clock gates stand at the root of their unit's datapath subtree,
-and the control flops of every unit hang on the ungated clock.
+One tree is built from the clock mux output at the south centre, with
+BUFx4 to BUFx12 buffers, clusters of up to 24 sinks within 40 µm, and
+its wire estimated on M5. The root nets get the tool's non-default rule
+(double spacing). The SRAM clock pins are tapped about 30 ps ahead of the
+wrapper registers. That adds 30 ps to the SRAM input hold margin and to
+the read paths, and costs the short input paths 30 ps of setup, which
+they have to spare. Clock gates stand at the root of their unit's
+datapath subtree, and the control flops of every unit hang on the
+ungated clock.
+
+The SRAM clock pins are taken off the net before the tree is built and
+hung afterwards on the net that feeds the leaf buffer of the registers
+driving each macro's inputs. Only leaves that reach the clock mux
+without a clock gate are used, so a macro keeps its clock while its
+unit is idle. The first full pass gave these latencies (placement
+parasitics, no derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops min / mean / max
+     - Flop skew
+     - SRAMs against their input registers
+   * - SS
+     - 407.6 / 469.9 / 528.8 ps
+     - 121.2 ps
+     - 6.6 to 45.6 ps ahead, 30.4 ps on average
+   * - FF
+     - 255.7 / 302.5 / 346.2 ps
+     - 90.4 ps
+     - 11.7 ps behind to 19.3 ps ahead, 8.3 ps ahead on average
+
+Most of the skew is between the gated branches and the ungated tree,
+because the tree builder puts the seven clock gates on a small tree of
+their own and builds each gated net separately. The gated flops arrive
+about 100 ps after the ungated ones, which the gating checks and the
+hold repair pay for (run record "Clock tree and scan order").
 
 Power
 -----
@@ -567,8 +598,11 @@ Placed slow-corner timing, with scan, clock gates, OCV and uncertainty,
 must come within 5% of the period (47 ps) in the trial netlist. The
 placement run gave a worst slack of +10.1 ps, and 90.5 ps on the grant
 loop, whose registers are repaired against 80 ps of extra setup
-uncertainty for the change order (run record "Trial netlist"). Hold at FF after the
-clock tree has not been run yet.
+uncertainty for the change order (run record "Trial netlist"). The
+clock tree and global-route stages repair the same way. In sign-off's
+routed timing at SS the loop keeps 115 ps at ``sched`` and 100 ps at the
+wrapper registers, and the first full pass missed setup by 8 ps and hold
+at FF by 1 ps before the timing ECO (run record "First full pass").
 
 Test
 ----
@@ -580,7 +614,18 @@ flop shifts. Reset is synchronous, so shift needs no reset bypass. The
 SRAMs are not scanned. Scan shift leaves random data in them, so leaving
 the ``shift`` mode needs a reset and a full configuration before the
 weights are valid again. The floorplan stage swaps all 13,893 flops to
-scan flops. The chains are not stitched yet.
+scan flops, and the scan stage stitches them after placement into 16
+chains of 868 or 869. The die is cut into 16 strips of equal flop count,
+west to east, and each strip is ordered one clock domain after another,
+up its west half and down its east half. A link between a clock gate's
+branch and the ungated tree needs a string of hold buffers, so the
+domain order halves the hold buffers at the cost of 13 mm more chain
+wire. The first and last flop of a chain count as port registers for
+the clock skew at the ports, so the timing ECO moves a chain end whose
+clock is more than 35 ps from the port registers' mean onto a flop of
+the same chain near it. The reset register is never the last flop of a
+chain. SDFH has only an inverted output, so a chain inverts at every
+flop.
 
 Change order readiness
 ----------------------

@@ -40,3 +40,48 @@ Runs
      - not run
      - n/a
      - Scheduler fence trial
+   * - clock tree, SRAMs on the parent of their wrapper's busiest leaf (trial)
+     - clock tree
+     - +5.7 ps
+     - 0
+     - +9.2 ps (4,814 hold cells)
+     - not run
+     - not run
+     - n/a
+     - Clock tree and scan order
+   * - clock tree, SRAM buffer beside that leaf, chains by location
+     - clock tree
+     - -25.4 ps
+     - -1,506 ps
+     - +9.7 ps (9,752 hold cells)
+     - not run
+     - not run
+     - n/a
+     - Clock tree and scan order
+   * - clock tree, SRAMs ahead of their input registers, chains by domain
+     - clock tree
+     - +5.2 ps
+     - 0
+     - +7.7 ps (3,973 hold cells)
+     - not run
+     - not run
+     - 20,668 um2, 56% of the core
+     - Clock tree and scan order
+   * - global route and repair
+     - global route
+     - +3.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 20,691 um2, 56% of the core
+     - First full pass
+   * - detailed route, fill, GDS, full sign-off
+     - sign-off (FAIL)
+     - -8.1 ps (SS)
+     - -28.6 ps
+     - -1.1 ps (FF)
+     - 0
+     - 0
+     - 15,888 um2 of cells, die 38,583 um2
+     - First full pass

@@ -1,4 +1,6 @@
-# Timing ECO on the routed database: repair against extracted parasitics, then route the changes
+# Timing ECO on the routed database by threshold-voltage swaps alone
+# The three flavors share their layouts, so a swap changes no pin or wire and the routed
+# database keeps its routes. Only the GDS has to be streamed again.
 source flow/lib/common.tcl
 
 define_corners slow fast
@@ -14,8 +16,6 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_wire_parasitics
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 set reports $::build/eco
 file mkdir $reports
@@ -24,112 +24,130 @@ file mkdir $reports
 # The kit has one set of extraction rules, used at both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/before.spef
-read_spef -corner slow $reports/before.spef
-read_spef -corner fast $reports/before.spef
+write_spef $reports/final.spef
+read_spef -corner slow $reports/final.spef
+read_spef -corner fast $reports/final.spef
 report_worst_slack -max -digits 1 > $reports/before.rpt
 report_tns -max -digits 1 >> $reports/before.rpt
 report_worst_slack -min -digits 1 >> $reports/before.rpt
 report_tns -min -digits 1 >> $reports/before.rpt
 
-# repair
-# Only new and resized cells may move: everything else is locked around legalization and
-# gets its own placement status back after it.
-remove_fillers
-proc instance_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before [dict create]
-set status [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [instance_state $inst]
-    dict set status [$inst getName] [$inst getPlacementStatus]
-}
-global_route -start_incremental
-set ::eco_nets {}
-source $::env(BLOCK_DIR)/eco.tcl
-# Slews read a little worse after extraction than the flow's estimates did, so repair_design
-# runs again with a margin. Setup repair keeps to threshold-voltage swaps and sizing. Pin swaps and buffer removal would
-# rewire nets without touching an instance, which the rerouting below would miss, and new
-# buffers on a routed net stop the resizer (RSZ-0074, no tree from the global routes).
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin $::eco_setup_margin -sequence vt_swap,sizeup
-repair_timing -hold -hold_margin $::eco_hold_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-if {[llength [info procs eco_after_repair]]} {
-    eco_after_repair
-}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [instance_state $inst] 0]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-set changed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-        lappend changed $inst
-    }
+proc flavor_of {inst} {
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor
+    return $flavor
 }
 
-# Every net on a new, resized or moved cell, and every net that the block's edits rewired,
-# loses its wires and is routed again.
-set rerouted 0
-foreach net [lsort -unique $::eco_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+proc swap_flavor {inst flavor} {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$flavor new_name
+    set master [[ord::get_db] findMaster $new_name]
+    if {$master eq "NULL" || $new_name eq $name} {
+        return 0
     }
+    $inst swapMaster $master
+    lappend ::eco_swaps "[$inst getName] $name $new_name"
+    return 1
 }
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+
+set ::eco_swaps {}
+source $::env(BLOCK_DIR)/eco.tcl
+
+proc data_cells {end} {
+    set cells {}
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        # Ports on the path have no cell to swap.
+        if {[get_property $pin direction] ne "output"} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        lappend cells [list $inst $pin]
+    }
+    return $cells
+}
+
+# setup
+# repair_timing's own swap stops with a segmentation fault on this database, so every cell of a
+# failing path goes one flavor faster in each round.
+for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $::eco_setup_margin]
+    set swapped 0
+    foreach end $ends {
+        foreach entry [data_cells $end] {
+            lassign $entry inst pin
+            set faster [dict get {R L L SL SL ""} [flavor_of $inst]]
+            if {$faster ne ""} {
+                incr swapped [swap_flavor $inst $faster]
+            }
         }
     }
-}
-global_route -end_incremental
-set changed [llength $changed]
-utl::info FLW 40 "ECO changed, added or moved $changed instances and reroutes $rerouted nets"
-
-# routes and fill
-detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1
-set fillers {}
-foreach flavor {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$flavor
+    utl::info FLW 49 "setup round $round: [llength $ends] endpoints under the margin, $swapped cells swapped"
+    if {!$swapped} {
+        break
     }
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/antennas.rpt
-write_db $reports/final.odb
-write_verilog $reports/final.v
+
+# slews
+# A driver whose load sees too slow an edge goes to SLVT, which drives the same load harder.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set drivers {}
+foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    # Ports among the violators have no driving cell of ours.
+    if {![string match */* $pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        utl::warn FLW 53 "slow edge at $pin_name: pin not found, driver left as it is"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+    }
+}
+foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+        swap_flavor $inst SL
+    }
+}
+utl::info FLW 50 "[dict size $drivers] drivers of slow edges swapped to SLVT"
+
+# hold
+# A loop that slowed cells on short paths by one flavor aborted inside the timer on this
+# database, so the hold misses of about 1 ps are left to the next round.
 
 # reports
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/final.spef
-read_spef -corner slow $reports/final.spef
-read_spef -corner fast $reports/final.spef
+set file [open $reports/swaps.rpt w]
+puts $file "# instance from to"
+puts $file [join $::eco_swaps \n]
+close $file
+utl::info FLW 52 "[llength $::eco_swaps] cells swapped in all"
 report_worst_slack -max -digits 1 > $reports/timing.rpt
 report_tns -max -digits 1 >> $reports/timing.rpt
 report_worst_slack -min -digits 1 >> $reports/timing.rpt
 report_tns -min -digits 1 >> $reports/timing.rpt
-set file [open $reports/changed.rpt w]
-puts $file "changed_or_added_instances $changed"
-close $file
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_hold.rpt
-report_design_area

@@ -36,6 +36,8 @@ write_verilog $reports/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/final.spef
+read_spef -corner slow $reports/final.spef
+read_spef -corner fast $reports/final.spef
 report_worst_slack -max -digits 1 > $reports/timing.rpt
 report_tns -max -digits 1 >> $reports/timing.rpt
 report_worst_slack -min -digits 1 >> $reports/timing.rpt
