@@ -85,3 +85,30 @@ Runs
      - 0
      - 15,888 um2 of cells, die 38,583 um2
      - First full pass
+   * - timing ECO, incremental route of the changed nets
+     - ECO (stopped, DRT-0206)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,699 broken nets
+     - n/a
+     - Timing ECO
+   * - timing ECO, full reroute
+     - ECO (not used)
+     - -15.4 ps
+     - -125.4 ps
+     - -7.2 ps
+     - 0
+     - 0
+     - n/a
+     - Timing ECO
+   * - timing ECO, flavor swaps only, second full sign-off
+     - sign-off (FAIL)
+     - +5.3 ps (SS)
+     - 0
+     - -1.1 ps (SS, FF)
+     - 0
+     - 0
+     - 15,888 um2 of cells, die 38,583 um2
+     - Timing ECO

@@ -56,8 +56,12 @@ Results
      - n/a
      - 88 (86 on setup paths, and 2 of the 5 slew drivers, the other 3 being SLVT already)
 
-The sign-off figures of the database after this ECO are in the run record "First full pass"
-under the second sign-off run, and the misses left are in signoff/pending.
+The second full sign-off run on this database (runs/signoff/second_pass.txt) gave setup +5.3 ps
+at SS, so setup is met. Slew misses fell from 57 to 35 pins at SS (worst 357.3 ps to 346.9 ps),
+because the wide nets need buffers, not a faster driver. Hold, the chain heads and the rtl proof
+are unchanged, and all four stand in signoff/pending. That run also carried a [[retimed]]
+list of the registers that the rtl proof could not pair. It did not change the verdict (4,703
+registers still differ), so the list was taken out again.
 
 Not done: the two chain heads outside the port-register window need their SI pins rewired and
 those nets routed again, which the incremental route could not do here. The hold misses need a
