@@ -57,7 +57,7 @@ scan: place
 	$(call stage,scan,$(BUILD_DIR)/place/place.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/scan_stitch.tcl,$(OPENROAD) $(LIB)/scan.tcl)
 
 cts: scan
-	$(call stage,cts,$(BUILD_DIR)/scan/scan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/scan/scan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/cts.tcl $(LIB)/scan_stitch.tcl $(LIB)/scan_ends.tcl flow/$(DESIGN)/clock.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/cts.tcl)
 
 grt: cts
 	$(call stage,grt,$(BUILD_DIR)/cts/cts.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/grt.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/grt.tcl)
@@ -125,7 +125,7 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 scan-sim: eco
-	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/scan/chains.txt
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks. Each of them runs even when one before it fails, and the target fails
@@ -134,7 +134,7 @@ signoff: gds views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
 	CHECK_STAGE=route bash flow/check/run_checks.sh $(BUILD_DIR)/eco/final.odb || failed=1; \
-	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/scan/chains.txt || failed=1; \
+	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt || failed=1; \
 	bash tests/fourstate/run.sh || failed=1; \
 	exit $$failed
 

@@ -1,6 +1,8 @@
 # Clock tree stage, with timing repair at both corners after the tree
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/scan_stitch.tcl
+source flow/lib/scan_ends.tcl
 
 load_stage_corners scan
 read_sdc $::env(SDC_FUNC)
@@ -30,6 +32,13 @@ estimate_parasitics -placement
 
 set reports $::build/cts
 file mkdir $reports
+# scan chain ends near the mean clock arrival
+# The scan shift simulation reads the chain file written here, since the order can change.
+move_scan_chain_ends 16 30.0 5.0 $reports/chains.txt
+set lengths [check_scan_chains 16]
+utl::info FLW 46 "chains walked back from scan_out after moving their ends: lengths [lsort -integer -unique $lengths]"
+estimate_parasitics -placement
+
 report_clock_skew -setup -scenes slow -digits 1 > $reports/skew_before_repair.rpt
 report_worst_slack -max -digits 1 >> $reports/skew_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/skew_before_repair.rpt
@@ -38,7 +47,7 @@ report_worst_slack -min -digits 1 >> $reports/skew_before_repair.rpt
 # The grant loop keeps its 80 ps margin for the change order, as at placement.
 set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
 set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 detailed_placement
 estimate_parasitics -placement
@@ -52,6 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin 10 -repair_tns 100
+mend_scan_end_hold 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

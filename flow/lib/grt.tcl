@@ -26,12 +26,16 @@ report_tns -digits 1 >> $reports/before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/before_repair.rpt
 
 # repair on routed wires
+# Routed wires came out slower than these estimates: the first full sign-off run found 35 pins
+# up to 27 ps over the 320 ps slew limit, on wide nets, and hold 1 ps short on three endpoints.
+# Slew is repaired here to a fifth under the limit and hold to 15 ps, so that detailed routing
+# keeps both inside.
 set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
 set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_clock_uncertainty -setup $loop_pins
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt

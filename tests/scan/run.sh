@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 netlist=${1:-${NETLIST:-$root/build/albite_fde/route/final.v}}
-chain_file=${2:-${CHAIN_FILE:-$root/build/albite_fde/scan/chains.txt}}
+chain_file=${2:-${CHAIN_FILE:-$root/build/albite_fde/cts/chains.txt}}
 work=${WORK:-$root/build/scan_sim}
 limit=${TIME_LIMIT:-1800}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
