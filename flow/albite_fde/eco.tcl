@@ -4,3 +4,10 @@
 # about 1 ps on three endpoints. The flow's extraction read the same figures as sign-off's, so
 # a small margin serves.
 set ::eco_setup_margin 5
+
+# The second run missed hold by 1 ps on three endpoints after the setup swaps, so a swap for setup
+# now needs 10 ps of hold slack at the cell, a swap for hold 20 ps of setup slack, and hold is
+# repaired to 3 ps.
+set ::eco_hold_guard 10
+set ::eco_hold_margin 3
+set ::eco_setup_guard 20

@@ -79,20 +79,30 @@ proc data_cells {end} {
 
 # setup
 # repair_timing's own swap stops with a segmentation fault on this database, so every cell of a
-# failing path goes one flavor faster in each round.
+# failing path goes one flavor faster in each round. A cell with little hold slack is left alone,
+# since a faster cell shortens its short paths too. The cells of all paths are collected before
+# any slack is asked for, because a timing update invalidates the paths (the lookup of a point
+# then crashes the timer).
 for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $::eco_setup_margin]
-    set swapped 0
+    set entries {}
     foreach end $ends {
-        foreach entry [data_cells $end] {
-            lassign $entry inst pin
-            set faster [dict get {R L L SL SL ""} [flavor_of $inst]]
-            if {$faster ne ""} {
-                incr swapped [swap_flavor $inst $faster]
-            }
+        lappend entries {*}[data_cells $end]
+    }
+    set end_count [llength $ends]
+    set faster {}
+    foreach entry $entries {
+        lassign $entry inst pin
+        set flavor [dict get {R L L SL SL ""} [flavor_of $inst]]
+        if {$flavor ne "" && [get_property $pin slack_min] > $::eco_hold_guard} {
+            dict set faster [$inst getName] $flavor
         }
     }
-    utl::info FLW 49 "setup round $round: [llength $ends] endpoints under the margin, $swapped cells swapped"
+    set swapped 0
+    dict for {name flavor} $faster {
+        incr swapped [swap_flavor [[ord::get_db_block] findInst $name] $flavor]
+    }
+    utl::info FLW 49 "setup round $round: $end_count endpoints under the margin, $swapped cells swapped"
     if {!$swapped} {
         break
     }
@@ -135,8 +145,36 @@ foreach name [dict keys $drivers] {
 utl::info FLW 50 "[dict size $drivers] drivers of slow edges swapped to SLVT"
 
 # hold
-# A loop that slowed cells on short paths by one flavor aborted inside the timer on this
-# database, so the hold misses of about 1 ps are left to the next round.
+# Each cell of a short path goes one flavor slower, where its setup slack allows, until the
+# endpoints have the hold margin.
+for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::eco_hold_margin]
+    set entries {}
+    foreach end $ends {
+        lappend entries {*}[data_cells $end]
+    }
+    set end_count [llength $ends]
+    set slower {}
+    foreach entry $entries {
+        lassign $entry inst pin
+        set flavor [dict get {SL L L R R ""} [flavor_of $inst]]
+        # drivers just made SLVT for their slews stay so
+        if {[dict exists $drivers [$inst getName]]} {
+            continue
+        }
+        if {$flavor ne "" && [get_property $pin slack_max] > $::eco_setup_guard} {
+            dict set slower [$inst getName] $flavor
+        }
+    }
+    set swapped 0
+    dict for {name flavor} $slower {
+        incr swapped [swap_flavor [[ord::get_db_block] findInst $name] $flavor]
+    }
+    utl::info FLW 51 "hold round $round: $end_count endpoints under the margin, $swapped cells swapped"
+    if {!$swapped} {
+        break
+    }
+}
 
 # reports
 set file [open $reports/swaps.rpt w]

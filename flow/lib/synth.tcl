@@ -16,9 +16,34 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 # design
-read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
-setattr -unset init
-hierarchy -check -top $top
+# SYNTH_REGISTER_NAMES=1 is a trial for the comparison with the RTL, and not the default: the RTL
+# is read unit by unit and flattened first, and each flip-flop is named, bit by bit, after the RTL
+# signal that it holds (the first alias in alphabetical order) before optimization. Later passes
+# keep a cell's name; by default a flip-flop is named after whichever alias of its output survives
+# optimization, often a port of another unit.
+set register_names [expr {[info exists ::env(SYNTH_REGISTER_NAMES)] && $::env(SYNTH_REGISTER_NAMES)}]
+if {$register_names} {
+    read_slang --top $top --single-unit --keep-hierarchy --compat=vcs --ignore-assertions --ignore-timing \
+        {*}$::env(RTL_FILES)
+    setattr -unset init
+    hierarchy -check -top $top
+    yosys proc
+    yosys flatten -noscopeinfo
+    opt_expr -keepdc
+    opt_clean
+    memory_collect
+    memory_map
+    opt_clean
+    simplemap t:$*dff* t:$*dlatch*
+    write_json $out/rtl_registers.json
+    exec $::env(PYTHON_EXE) flow/lib/register_names.py $out/rtl_registers.json $top $out/register_names.ys >@ stdout
+    script $out/register_names.ys
+    file delete $out/rtl_registers.json
+} else {
+    read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
+    setattr -unset init
+    hierarchy -check -top $top
+}
 
 # Kit cells placed by hand in the RTL (clock gates, clock mux) must survive as they are.
 setattr -set keep 1 t:*_ASAP7_75t_*
