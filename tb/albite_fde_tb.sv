@@ -339,6 +339,11 @@ module albite_fde_tb;
     if (c < first_reset + OUTPUT_RESET_DELAY)
       return;
 
+    // Idle outputs, in reset as well as between and inside blocks
+    if (!m_axis_tvalid && (m_axis_tdata != '0 || m_axis_tlast || m_axis_tuser != 2'b00))
+      complain($sformatf("cycle %0d: m_axis_tvalid is low but data %016h last %b user %b are not zero",
+                         c, m_axis_tdata, m_axis_tlast, m_axis_tuser));
+
     if (!reset_released(c - OUTPUT_RESET_DELAY)) begin
       if (reset_released(c - OUTPUT_RESET_DELAY - 1) || c == first_reset + OUTPUT_RESET_DELAY)
         output_epoch++;
