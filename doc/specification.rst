@@ -621,11 +621,15 @@ up its west half and down its east half. A link between a clock gate's
 branch and the ungated tree needs a string of hold buffers, so the
 domain order halves the hold buffers at the cost of 13 mm more chain
 wire. The first and last flop of a chain count as port registers for
-the clock skew at the ports, so the timing ECO moves a chain end whose
-clock is more than 35 ps from the port registers' mean onto a flop of
-the same chain near it. The reset register is never the last flop of a
-chain. SDFH has only an inverted output, so a chain inverts at every
-flop.
+the clock skew at the ports, which must lie within 5% of the period
+(47.2 ps) of the mean clock arrival. Stitching cannot know the tree, so
+once the tree is built the clock tree stage trades every chain end whose
+clock is more than 30 ps from the mean with the nearest flop of the same
+chain within 5 ps of it. Only SI pins move, so the chains keep their
+lengths, and the chain file for the shift simulation is written again
+there. The reset synchronizer's first stage is never the last flop of a
+chain, and never replaces a chain end. SDFH has only an inverted output,
+so a chain inverts at every flop.
 
 Change order readiness
 ----------------------

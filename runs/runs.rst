@@ -112,3 +112,12 @@ Runs
      - 0
      - 15,888 um2 of cells, die 38,583 um2
      - Timing ECO
+   * - ``make signoff`` from a clean checkout of commit ``f21e065``
+     - sign-off (OPEN, the four pending rows)
+     - +5.3 ps (SS)
+     - 0
+     - -1.1 ps (SS, FF)
+     - 0
+     - 0
+     - 15,888 um2 of cells, die 38,583 um2
+     - Clean checkout (runs/signoff/clean_checkout.txt)
