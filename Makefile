@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 # The stamp holds a sha256 of both and is written after the stage succeeds.
 define stage
 	@mkdir -p $(BUILD_DIR)/$(1); \
-	digest=$$( (sha256sum $(2); env | grep -E '^(DESIGN_NAME|SYNTH_REGISTER_NAMES|RTL_FILES|SLOW_LIBS|FAST_LIBS|DONT_USE|SYNTH_DONT_USE|TAP_CELL|SITE|.*_LAYER|SCHED_INSTANCE)=' | sort) | sha256sum | cut -d' ' -f1); \
+	digest=$$( (sha256sum $(2); env | grep -E '^(DESIGN_NAME|RTL_FILES|SLOW_LIBS|FAST_LIBS|DONT_USE|SYNTH_DONT_USE|TAP_CELL|SITE|.*_LAYER|SCHED_INSTANCE)=' | sort) | sha256sum | cut -d' ' -f1); \
 	stamp=$(BUILD_DIR)/$(1)/$(1).sha256; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(BUILD_DIR)/$(1)"; \

@@ -16,47 +16,75 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 # design
-# SYNTH_REGISTER_NAMES=1 is a trial for the comparison with the RTL, and not the default: the RTL
-# is read unit by unit and flattened first, and each flip-flop is named, bit by bit, after the RTL
-# signal that it holds (the first alias in alphabetical order) before optimization. Later passes
-# keep a cell's name; by default a flip-flop is named after whichever alias of its output survives
-# optimization, often a port of another unit.
-set register_names [expr {[info exists ::env(SYNTH_REGISTER_NAMES)] && $::env(SYNTH_REGISTER_NAMES)}]
-if {$register_names} {
-    read_slang --top $top --single-unit --keep-hierarchy --compat=vcs --ignore-assertions --ignore-timing \
-        {*}$::env(RTL_FILES)
-    setattr -unset init
-    hierarchy -check -top $top
-    yosys proc
-    yosys flatten -noscopeinfo
-    opt_expr -keepdc
-    opt_clean
-    memory_collect
-    memory_map
-    opt_clean
-    simplemap t:$*dff* t:$*dlatch*
-    write_json $out/rtl_registers.json
-    exec $::env(PYTHON_EXE) flow/lib/register_names.py $out/rtl_registers.json $top $out/register_names.ys >@ stdout
-    script $out/register_names.ys
-    file delete $out/rtl_registers.json
-} else {
-    read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
-    setattr -unset init
-    hierarchy -check -top $top
-}
+# The RTL is read unit by unit and flattened before anything else, so that every signal keeps
+# its hierarchical RTL name.
+read_slang --top $top --single-unit --keep-hierarchy --compat=vcs --ignore-assertions --ignore-timing \
+    {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+yosys proc
+yosys flatten -noscopeinfo
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+simplemap t:$*dff* t:$*dlatch*
+
+# register tags
+# Each flip-flop gets the name of the RTL signal that it holds as an attribute, which survives
+# optimization even where a flip-flop is rebuilt under a generated name. The tags go into a copy
+# of the design, because one command per flip-flop takes minutes at this size.
+write_json $out/registers.json
+write_rtlil $out/registers.il
+exec $::env(PYTHON_EXE) flow/lib/register_names.py tag $out/registers.json $top $out/registers.il $out/tagged.il >@ stdout
+design -reset
+read_rtlil $out/tagged.il
+file delete $out/registers.json $out/registers.il $out/tagged.il
 
 # Kit cells placed by hand in the RTL (clock gates, clock mux) must survive as they are.
 setattr -set keep 1 t:*_ASAP7_75t_*
 
 # generic synthesis
+# These are the steps of synth -flatten -booth -noabc, with -keepdc on every opt. Without it, a
+# register whose input turns out constant is removed, and an RTL register that feeds it is left
+# with no partner. -keepdc also stops opt_merge from merging flip-flops, so opt_merge runs once
+# more on its own.
 # The stock full-adder map is left out and the Kogge-Stone carry map used, because FAx1 chains
 # are too slow for the period on ASAP7.
-synth -top $top -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+opt_merge
+opt -purge -keepdc
 
-# Registers take the name of the signal they drive, so placement and scan can find them by unit.
+# register names
+write_rtlil $out/optimized.il
+exec $::env(PYTHON_EXE) flow/lib/register_names.py name $top $out/optimized.il $out/named.il >@ stdout
+design -reset
+read_rtlil $out/named.il
+file delete $out/optimized.il $out/named.il
+
+# Other cells take the name of the signal they drive, so placement can find them by unit.
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # registers
 set dont_use {}
