@@ -11,3 +11,10 @@ set ::eco_setup_margin 5
 set ::eco_hold_guard 10
 set ::eco_hold_margin 3
 set ::eco_setup_guard 20
+
+# With the chain ends moved, the timing ECO left hold 4.4 ps short at SS on a scan input path
+# that this session read with more than 3 ps of slack, and six scan enable pins up to 326 ps at
+# FF against the 320 ps limit, where this session saw one. Scan input paths are repaired to
+# 12 ps of hold, and slew drivers are chosen against 290 ps.
+set ::eco_port_hold_margin 12
+set ::eco_slew_limit 290

@@ -11,10 +11,6 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::build/route/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 set reports $::build/eco
@@ -27,6 +23,15 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/final.spef
 read_spef -corner slow $reports/final.spef
 read_spef -corner fast $reports/final.spef
+
+# constraints
+# The SDC is read after the parasitics, as sign-off reads it, because the port budgets count from
+# the register nearest the mean clock arrival, and that register is picked when the SDC is read.
+# Read before the SPEF, the pick missed the scan input hold paths by about 16 ps.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max -digits 1 > $reports/before.rpt
 report_tns -max -digits 1 >> $reports/before.rpt
 report_worst_slack -min -digits 1 >> $reports/before.rpt
@@ -77,6 +82,35 @@ proc data_cells {end} {
     return $cells
 }
 
+# {SI pin, buffers from the scan input port to it} for every chain head
+proc scan_input_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match {scan_in\[*} [$bterm getName]]} {
+            continue
+        }
+        set buffers {}
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found "[$inst getName]/SI" $buffers
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    return $found
+}
+
 # setup
 # repair_timing's own swap stops with a segmentation fault on this database, so every cell of a
 # failing path goes one flavor faster in each round. A cell with little hold slack is left alone,
@@ -110,6 +144,9 @@ for {set round 0} {$round < 4} {incr round} {
 
 # slews
 # A driver whose load sees too slow an edge goes to SLVT, which drives the same load harder.
+# Sign-off read up to 6 ps more slew than this session on the scan enable tree, so the drivers
+# are chosen against a tighter limit.
+set_max_transition $::eco_slew_limit [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
@@ -154,6 +191,19 @@ for {set round 0} {$round < 4} {incr round} {
         lappend entries {*}[data_cells $end]
     }
     set end_count [llength $ends]
+
+    # Paths from the scan inputs count from the register nearest the mean clock arrival, which
+    # this session picks for both corners at once and sign-off for each corner alone, so the
+    # buffers between a scan input and its chain head get a wider margin.
+    foreach {pin_name buffers} [scan_input_buffers] {
+        if {[get_property [get_pins $pin_name] slack_min] >= $::eco_port_hold_margin} {
+            continue
+        }
+        incr end_count
+        foreach inst $buffers {
+            lappend entries [list $inst [get_pins "[$inst getName]/Y"]]
+        }
+    }
     set slower {}
     foreach entry $entries {
         lassign $entry inst pin
