@@ -150,11 +150,9 @@ Specification now carries that figure as the planned size.
        registers, the outer column's registers stand west of the inner
        column, and the hold buffers are in the area estimate.
      - FF hold after the clock tree, with the hold-buffer count
-     - open (run records "Clock tree and scan order" and "First full
-       pass"): the SRAM clock pins come out 30.4 ps ahead of their input
-       registers at SS (8.3 ps at FF), hold repair put 295 of its 3,973
-       buffers at SRAM inputs, and sign-off at FF misses hold by 1.1 ps
-       on one scan input, with no SRAM input among the misses
+     - passed (run record "Closure pass"): hold repair after the tree put
+       210 of its 4,069 buffers at SRAM inputs, and sign-off meets hold at
+       every corner (+1.9 ps worst)
    * - R11
      - M5 and M7 run vertically, so only M6 crosses the strip. With
        ``ref`` (42 µm tall, blocking M1 to M4) against ``est0``'s pin

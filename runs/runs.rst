@@ -120,4 +120,13 @@ Runs
      - 0
      - 0
      - 15,888 um2 of cells, die 38,583 um2
-     - Clean checkout (runs/signoff/clean_checkout.txt)
+     - Closure pass
+   * - closure pass, clean checkout of commit ``0dd1c1a``
+     - sign-off (FAIL: clock-pin slew on one pin, VSS drop)
+     - +8.3 ps (SS)
+     - 0
+     - +1.9 ps
+     - 0
+     - 0
+     - 16,560 um2 of cells, die 39,366 um2
+     - Closure pass
