@@ -24,6 +24,53 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -apply_ndr root_only -repair_clock_nets
 
+# registers on trunk nets
+# The tree builder can hang an outlying register straight on a trunk net, and at its far end the
+# clock slew breaks the 60 ps limit at TT. A register more than 40 um from a trunk's driver gets
+# a leaf buffer of its own, halfway along, so that neither half of the wire is long.
+set lone_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set registers {}
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+            lappend registers $iterm
+        } elseif {![$master isBlock]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set trunk 1
+                }
+            }
+        }
+    }
+    if {!$trunk} {
+        continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$distance <= 40.0} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+        set location [list [um [expr {($x + $driver_x) / 2}]] [um [expr {($y + $driver_y) / 2}]]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+            -buffer_name clkbuf_lone_$lone_registers -net_name clknet_lone_$lone_registers
+        [$iterm getNet] setSigType CLOCK
+        utl::info FLW 21 [format "%s: %.1f um from the driver of trunk net %s, given a leaf buffer" \
+            [[$iterm getInst] getName] $distance [$net getName]]
+        incr lone_registers
+    }
+}
+
 # SRAM clock pins back on the register tree
 # Each macro is hung on the net that feeds the leaf buffer of the registers that drive its inputs,
 # so it is clocked one leaf buffer (about 30 ps) ahead of them. That gives its input pins the hold

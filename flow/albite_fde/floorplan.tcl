@@ -16,11 +16,13 @@ proc macro_of {wrapper} {
 }
 
 # outline
-# The core holds the synthesized standard cells (plain flops, before the scan swap) and the
-# macros at 52% utilization. The die is 1.5 times as tall as it is wide, with the long edge west,
-# and the core sits 2.16 um (8 rows) inside it. For a core width w - 2m and height 1.5w - 2m,
-# 1.5 w^2 - 5 m w + 4 m^2 = A gives the die width below. Steps of 0.54 um keep the width on the
-# site grid and the height (0.81 um steps) on the row grid.
+# The outline was fixed at RTL freeze, where the synthesized cells and the macros filled 52% of
+# the core. It no longer follows the netlist, so that a later synthesis change cannot move it.
+# The die is 1.5 times as tall as it is wide, with the long edge west, and the core sits 2.16 um
+# (8 rows) inside it.
+set die_width 160.38
+set die_height 240.57
+set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,12 +34,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {(5.0 * $margin + sqrt($margin ** 2 + 6.0 * $core_area)) / 3.0}]
-set die_width [expr {round($die_width / 0.54) * 0.54}]
-set die_height [expr {1.5 * $die_width}]
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

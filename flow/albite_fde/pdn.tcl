@@ -27,9 +27,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
 # The macros' supply pins are M4 bars across their full width. M5 straps over each macro pick
-# them up and join the core grid's M6.
+# them up and join the core grid's M6. They stand at half the core grid's pitch, because at
+# 5.4 um the static drop at the macros' ground pins was over 2%.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram7_256x32} -voltage_domains CORE \
     -orient {R0} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

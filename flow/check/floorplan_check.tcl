@@ -57,9 +57,8 @@ result [expr {abs($aspect - 1.5) < 0.005}] outline [format "die %.2f x %.2f um, 
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
 
 # frozen outline
-# The outline was fixed at RTL freeze. The floorplan still sizes the core from the synthesized
-# cells, so an RTL change that would move it stops here. With the die height set one row
-# taller here, the check fails (FAIL frozen_outline).
+# The outline was fixed at RTL freeze, and the floorplan takes it as given. With the die height
+# set one row taller here, the check fails (FAIL frozen_outline).
 set frozen_die {160.38 240.57}
 set frozen_core {156.06 236.25}
 set die_size [list [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]

@@ -106,9 +106,11 @@ set file [open $constraints w]
 puts $file "set_driving_cell $::env(ABC_DRIVER)"
 puts $file "set_load $::env(ABC_LOAD_FF)"
 close $file
+# ABC's own fanout buffering (buffer -c) is left out. It built about 9,000 buffers without
+# knowing where the loads sit, and repair_design builds those trees at placement anyway.
 set script $out/abc.script
 set file [open $script w]
-puts $file "&get -n\n&st\n&dch\n&nf\n&st\n&syn2\n&if -g -K 6\n&synch2\n&nf\n&put\nbuffer -c\ntopo\nstime -c\nupsize -c\ndnsize -c"
+puts $file "&get -n\n&st\n&dch\n&nf\n&st\n&syn2\n&if -g -K 6\n&synch2\n&nf\n&put\ntopo\nstime -c\nupsize -c\ndnsize -c"
 close $file
 abc -D $period -script $script -constr $constraints {*}$liberty {*}$dont_use
 setundef -zero
