@@ -396,11 +396,11 @@ take 23% of the core. The core is rounded to the placement grid
 These are the plan's figures. The first synthesis reports 18,981 µm²,
 of which 4,472 µm² are macros, so the standard cells take about 14,500
 µm² before scan insertion and hold buffers, well above the plan's 6,000
-µm². The floorplan script sizes the core from the synthesized cells and
-macros at the same 52% and 1.5:1, so the core grows with them, and the
-outline is frozen at RTL freeze. The floorplan run set the die to
-160.38 by 240.57 µm and the core to 156.06 by 236.25 µm, at 51.9%
-(run record "Trial netlist").
+µm². Up to RTL freeze the floorplan script sized the core from the
+synthesized cells and macros at the same 52% and 1.5:1, so the core grew
+with them. That run set the die to 160.38 by 240.57 µm and the core to
+156.06 by 236.25 µm, at 51.9% (run record "Trial netlist"). Since then
+the script takes this outline as fixed.
 
 RTL freeze
 ~~~~~~~~~~
@@ -425,7 +425,12 @@ the 52% starting utilization gave:
      - 36,869.2 µm²
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and the floorplan check fails if a change would move the outline.
+test, and the floorplan check fails if the outline moves. The synthesis
+recipe has changed since freeze. Keeping every RTL register for the
+comparison with the RTL added 3.8% of cells, and leaving out ABC's own
+fanout buffers (repair_design buffers those nets at placement) took
+9,044 cells and 664 µm² away again. The synthesized cells and macros now
+fill 51.2% of the frozen core.
 
 Macro strip
 ~~~~~~~~~~~
