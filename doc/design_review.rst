@@ -150,9 +150,9 @@ Specification now carries that figure as the planned size.
        registers, the outer column's registers stand west of the inner
        column, and the hold buffers are in the area estimate.
      - FF hold after the clock tree, with the hold-buffer count
-     - passed (run record "Closure pass"): hold repair after the tree put
-       210 of its 4,069 buffers at SRAM inputs, and sign-off meets hold at
-       every corner (+1.9 ps worst)
+     - passed (run record "Frozen outline pass"): hold repair after the
+       tree put 459 of its 4,261 buffers at SRAM inputs, and sign-off meets
+       hold at every corner (+3.0 ps worst)
    * - R11
      - M5 and M7 run vertically, so only M6 crosses the strip. With
        ``ref`` (42 µm tall, blocking M1 to M4) against ``est0``'s pin
@@ -174,7 +174,9 @@ Specification now carries that figure as the planned size.
      - placement timing of the grant paths with their wire delay
      - passed (run records "Trial netlist" and "First full pass"): 90.5 ps on the grant
        loop at placement, 86.7 ps at global route, and in sign-off's routed timing at SS
-       115 ps at ``sched`` and 100 ps at the wrapper registers
+       115 ps at ``sched`` and 100 ps at the wrapper registers. On the frozen outline
+       (run record "Frozen outline pass"), OpenSTA on the final database with extracted
+       parasitics reads 105.0 ps at ``sched`` and 135.0 ps at the wrapper registers at SS.
    * - R13
      - The locked cell limit of 100,000 sets a synthesis bar of
        150,000.

@@ -130,3 +130,12 @@ Runs
      - 0
      - 16,560 um2 of cells, die 39,366 um2
      - Closure pass
+   * - frozen outline, clean checkout of commit ``4e3bb77`` (sign-off on ``86d9091``)
+     - sign-off (PASS)
+     - +21.1 ps (SS)
+     - 0
+     - +3.0 ps
+     - 0
+     - 0
+     - 16,334 um2 of cells, die 38,583 um2
+     - Frozen outline pass
