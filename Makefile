@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt congestion route eco gds views image check-floorplan check-cts check-route early flow clean-flow
+.PHONY: synth floorplan pdn place scan cts grt congestion route eco gds views views-base image check-floorplan check-cts check-route early flow clean-flow
 
 flow: place check-floorplan
 
@@ -75,7 +75,10 @@ congestion: grt
 gds: eco
 	bash $(LIB)/gds.sh $(BUILD_DIR)/eco/final.odb $(BUILD_DIR)/eco/final.gds
 
-views: gds
+# views of both revisions
+views: views-base eco-views
+
+views-base: gds
 	$(call stage,views,$(BUILD_DIR)/eco/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(BUILD_DIR)/eco/final.odb $(BUILD_DIR)/views)
 
 check-floorplan: place
@@ -107,7 +110,7 @@ include model/cases_eco.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model cases bench mutants coverage fourstate scan-sim signoff ci
+.PHONY: model cases bench mutants coverage fourstate scan-sim eco-scan-sim signoff ci
 
 model:
 	cd model && python3 albite_model.py selftest
@@ -131,15 +134,28 @@ fourstate:
 scan-sim: eco
 	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt
 
-# Everything from a clean checkout to GDS and the views, then the sign-off command and the
-# project's own checks. Each of them runs even when one before it fails, and the target fails
-# at the end if any did.
+eco-scan-sim: eco-layout
+	WORK=build/scan_sim_eco bash tests/scan/run.sh $(ECO_BUILD)/layout/final.v $(ECO_BUILD)/layout/chains.txt
+
+# Everything from a clean checkout to GDS and the views of both revisions, then the sign-off command
+# on both configurations side by side and the project's own checks on both. Each of them runs even
+# when one before it fails, and the target fails at the end if any did. SIGNOFF_FLAGS goes to both
+# sign-off runs (--record, --release).
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed=1; cat build/signoff_full.log; \
+	wait $$eco || failed=1; cat build/signoff_eco.log; \
 	CHECK_STAGE=route bash flow/check/run_checks.sh $(BUILD_DIR)/eco/final.odb || failed=1; \
-	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt || failed=1; \
+	$(MAKE) --no-print-directory eco-check || failed=1; \
+	WORK=build/scan_sim bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt > build/scan_sim.log 2>&1 & scan=$$!; \
+	WORK=build/scan_sim_eco bash tests/scan/run.sh $(ECO_BUILD)/layout/final.v $(ECO_BUILD)/layout/chains.txt > build/scan_sim_eco.log 2>&1 & scan_eco=$$!; \
 	bash tests/fourstate/run.sh || failed=1; \
+	$(MAKE) --no-print-directory eco-fourstate || failed=1; \
+	wait $$scan || failed=1; cat build/scan_sim.log; \
+	wait $$scan_eco || failed=1; cat build/scan_sim_eco.log; \
 	exit $$failed
 
 # The signoff runs end with PARTIAL (exit 0) or FAIL (exit 1), so a miss stops the target.

@@ -3,6 +3,7 @@
 ECO_BUILD ?= build/albite_fde_eco
 ECO_DESIGN_JSON = designs/albite_fde_eco.json
 ECO_PATCH = eco/albite_fde_eco.patch
+ECO_SIGNOFF_CONFIG = signoff/albite_fde_eco.toml
 
 # The design file names the copies under the default build folder.
 ECO_RTL_FILES = $(patsubst build/albite_fde_eco/%,$(ECO_BUILD)/%,$(shell jq -r '.files[]' $(ECO_DESIGN_JSON)))
@@ -38,14 +39,35 @@ eco-patch: eco-registers
 # before the override.
 ECO_BASE_BUILD := $(BUILD_DIR)
 ECO_LAYOUT_INPUTS = $(ECO_BASE_BUILD)/eco/final.odb $(ECO_BASE_BUILD)/cts/chains.txt eco/netlist_patch.json $(BLOCK_SETUP) \
-	$(LIB)/common.tcl $(LIB)/scan_stitch.tcl $(LIB)/scan_ends.tcl $(LIB)/eco_round.tcl flow/$(DESIGN)/functional_eco.tcl
+	$(LIB)/common.tcl $(LIB)/scan_stitch.tcl $(LIB)/scan_ends.tcl $(LIB)/eco_round.tcl $(LIB)/eco_route.tcl $(LIB)/eco_route.sh \
+	flow/$(DESIGN)/functional_eco.tcl
 
 .PHONY: eco-layout eco-gds
 
 eco-layout: private override BUILD_DIR = $(ECO_BUILD)
 eco-layout: eco eco-patch
-	$(call stage,layout,$(ECO_LAYOUT_INPUTS),BUILD_DIR=$(ECO_BASE_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_ROUTE=1 $(OPENROAD) flow/$(DESIGN)/functional_eco.tcl)
+	$(call stage,layout,$(ECO_LAYOUT_INPUTS),BUILD_DIR=$(ECO_BASE_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_ROUTE=1 $(OPENROAD) flow/$(DESIGN)/functional_eco.tcl \
+	&& bash $(LIB)/eco_route.sh $(ECO_BUILD)/layout)
 
 # streamed again on every run, as the base GDS is
 eco-gds: eco-layout
 	bash $(LIB)/gds.sh $(ECO_BUILD)/layout/final.odb $(ECO_BUILD)/layout/final.gds
+
+# hand-off views of the ECO revision, made as the base revision's are
+.PHONY: eco-views eco-check eco-fourstate
+eco-views: private override BUILD_DIR = $(ECO_BUILD)
+eco-views: eco-gds
+	$(call stage,views,$(ECO_BUILD)/layout/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(ECO_BUILD)/layout/final.odb $(ECO_BUILD)/views)
+
+# The project's layout checks on the ECO database (against the base floorplan), and what the change
+# order freezes that sign-off's [frozen] table has no key for (macros, power grid, base cells).
+eco-check: eco-layout
+	@failed=0; \
+	CHECK_STAGE=route bash flow/check/run_checks.sh $(ECO_BUILD)/layout/final.odb || failed=1; \
+	ECO_DB=$(ECO_BUILD)/layout/final.odb BASE_DB=$(BUILD_DIR)/eco/final.odb \
+	  $(OPENROAD) flow/check/eco_frozen.tcl 2>&1 | tee $(ECO_BUILD)/layout/eco_frozen.rpt || failed=1; \
+	exit $$failed
+
+# four-state reset check on the patched RTL with the ECO revision's reset case
+eco-fourstate: eco-rtl
+	WORK=build/fourstate_eco CASES=tests/cases_eco ICARUS_FLAGS=-gno-assertions bash tests/fourstate/run.sh $(ECO_BUILD)/rtl/sched.sv

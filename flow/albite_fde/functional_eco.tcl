@@ -432,19 +432,25 @@ foreach inst $new_cells {
     }
 }
 
-# route
-# ECO_ROUTE=0 stops before the routing round and writes the placed database instead.
+# unroute
+# The changed nets lose their wires and get new guides. Detailed routing follows in
+# flow/lib/eco_route.sh, in sessions of its own, so that a stop can be resumed from this database.
+# ECO_ROUTE=0 writes the placed database alone, with the changed nets still wired.
 set nets [dict values $::changed_nets]
 set routed [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 if {$routed} {
-    eco_round_end $nets $out
-    check_antennas -report_file $out/antennas.rpt
-    set stem final
+    eco_round_unroute $nets
+    set stem edited
 } else {
     set stem placed
 }
 write_db $out/$stem.odb
 write_verilog $out/$stem.v
+set listing [open $out/changed_nets.txt w]
+foreach net [lsort [lmap net $nets {$net getName}]] {
+    puts $listing $net
+}
+close $listing
 
 # report
 set report [open $out/layout.rpt w]
@@ -471,14 +477,9 @@ foreach line $splices {
     puts $report "  $line"
 }
 puts $report "chains: $chain_count of $longest flops"
-puts $report "nets rerouted: [expr {$routed ? [llength $nets] : 0}] of [llength $nets] changed"
+puts $report "nets changed: [llength $nets]"
 foreach net [lsort [lmap net $nets {$net getName}]] {
     puts $report "  $net"
 }
-if {$routed} {
-    set drc [open $out/drc.rpt]
-    puts $report "routing violations: [regexp -all -line {^\s*violation type} [read $drc]]"
-    close $drc
-}
 close $report
-utl::info FLW 63 "[llength $new_cells] cells added, [llength $moves] pins reconnected, [llength $nets] nets changed, [expr {$routed ? "routed" : "not routed"}]"
+utl::info FLW 63 "[llength $new_cells] cells added, [llength $moves] pins reconnected, [llength $nets] nets changed, [expr {$routed ? "unrouted for the round" : "still wired"}]"

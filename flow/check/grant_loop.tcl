@@ -10,7 +10,8 @@ if {![file readable $database]} {
 read_slow_corner
 read_db $database
 set block [ord::get_db_block]
-set spef "[file rootname $database].spef"
+# CHECK_SPEF names the parasitics when they are not beside the database.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $database].spef"}]
 if {[file readable $spef]} {
     read_spef $spef
     set parasitics "extracted ($spef)"

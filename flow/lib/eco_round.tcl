@@ -39,7 +39,9 @@ proc eco_legalize {new_cells} {
     }
 }
 
-proc eco_round_end {nets report_dir} {
+# Takes the wires off the changed nets and ends the global routing round, which gives those nets
+# new guides. The database is then written for eco_route.tcl, which routes it in sessions of its own.
+proc eco_round_unroute {nets} {
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -48,6 +50,11 @@ proc eco_round_end {nets report_dir} {
     }
     global_route -end_incremental
     utl::info FLW 60 "[llength $nets] nets unrouted for the round, [expr {[clock seconds] - $::eco_round_start}] s since it began"
+}
+
+# The trial edit routes in its own session.
+proc eco_round_end {nets report_dir} {
+    eco_round_unroute $nets
     detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     utl::info FLW 61 "detailed route done, [expr {[clock seconds] - $::eco_round_start}] s since the round began"
     filler_placement [eco_fillers]

@@ -1,11 +1,15 @@
 #!/bin/bash
 # Four-state reset check of the whole design: bash tests/fourstate/run.sh [FILE...] from the repository root
-# Each FILE stands in for the design file of the same name, to check a changed unit.
+# Each FILE stands in for the design file of the same name, to check a changed unit. CASES names the
+# folder of the reset case (tests/cases by default; the ECO revision's are in tests/cases_eco).
+# ICARUS_FLAGS adds compile flags: the ECO revision's sched has an assertion with $past, which Icarus
+# can't compile, so its run takes -gno-assertions and leaves every assertion to the Verilator bench.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${WORK:-$root/build/fourstate}
 case_name=reset
+cases=${CASES:-$root/tests/cases}
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -29,14 +33,14 @@ fi
 models=("$root/rtl/models/fakeram7_128x64.sv" "$root/rtl/models/fakeram7_256x32.sv"
         "$here/ICGx2_ASAP7_75t_L.sv" "$here/INVx2_ASAP7_75t_L.sv" "$here/AO22x2_ASAP7_75t_L.sv")
 
-if ! iverilog -g2012 -s fourstate_tb -o "$work/fourstate.vvp" "${models[@]}" "${rtl[@]}" "$here/fourstate_tb.sv" \
+if ! iverilog -g2012 ${ICARUS_FLAGS:-} -s fourstate_tb -o "$work/fourstate.vvp" "${models[@]}" "${rtl[@]}" "$here/fourstate_tb.sv" \
      > "$work/compile.log" 2>&1; then
   echo "FAIL fourstate: Icarus build, see $work/compile.log"
   exit 1
 fi
 
 vvp -n "$work/fourstate.vvp" +case=$case_name \
-  +stimulus="$root/tests/cases/$case_name.stim.hex" +expected="$root/tests/cases/$case_name.expect.hex" \
+  +stimulus="$cases/$case_name.stim.hex" +expected="$cases/$case_name.expect.hex" \
   > "$work/simulation.log" 2>&1
 verdict=$(grep -E "^(PASS|FAIL) fourstate" "$work/simulation.log" | head -1)
 
