@@ -44,8 +44,8 @@ reason = "The scan flops are swapped in at the floorplan and stitched into 16 ch
 [frozen]
 start = "build/albite_fde/eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_sched.capture_wait*", "FILLER_*"]
-reason = "The four wait-count flops are the change order's own and join existing clock leaves. Fill is taken out for the round and placed again, and its cells are named by position, so only the fill around the new cells differs."
+except = ["u_sched.capture_wait*"]
+reason = "The four wait-count flops are the change order's own and join existing clock leaves."
 
 # the change order's own limit: at most 300 instances added or moved
 [[goal]]

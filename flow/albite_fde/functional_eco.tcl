@@ -402,6 +402,60 @@ foreach flop $flops chain $best_order {
         [$following getName] [um [distance [centre $flop] [centre $previous]]] [um [distance [centre $flop] [centre $following]]]]
 }
 
+# hold buffers on the new scan links
+# The new flops hang on cap0's leaf, which the tree clocks about 37 ps before the leaves of the
+# flops that follow them in the chains (u_est's lane leaf among them). On the clock closure base
+# the link into u_est...partial_in[6] then missed hold at FF by 0.4 ps, and the others kept 12 to
+# 26 ps. Each link from a new flop to the flop after it therefore gets one BUFx2 of the base's
+# hold repair beside the following flop's SI, as the base flow gives such links between leaves.
+set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+if {$hold_master eq "NULL"} {
+    error "no BUFx2_ASAP7_75t_R for the scan hold buffers"
+}
+set hold_buffers {}
+set hold_ahead [dict create]
+set hold_lines {}
+foreach flop $flops chain $best_order {
+    set following_pin ""
+    foreach iterm [[[find_iterm $flop QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $flop} {
+            set following_pin $iterm
+        }
+    }
+    if {$following_pin eq ""} {
+        error "[$flop getName] drives no scan input after its splice"
+    }
+    set following [$following_pin getInst]
+    set buffer [odb::dbInst_create $block $hold_master "eco_scan_hold_$chain"]
+    set hold_net [odb::dbNet_create $block "eco_scan_hold_net_$chain"]
+    rewire [find_iterm $buffer A] [[find_iterm $flop QN] getNet]
+    rewire [find_iterm $buffer Y] $hold_net
+    rewire $following_pin $hold_net
+    lassign [$following getLocation] x y
+    $buffer setOrient R0
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hold_buffers $buffer
+    dict set hold_ahead $buffer $following
+}
+eco_legalize $hold_buffers
+foreach buffer $hold_buffers {
+    set following [dict get $hold_ahead $buffer]
+    lassign [$buffer getLocation] x y
+    lappend hold_lines [format "%s at %.3f %.3f ahead of %s/SI, %.1f um from it" [$buffer getName] [um $x] [um $y] \
+        [$following getName] [um [distance [centre $buffer] [centre $following]]]]
+}
+set moved_now 0
+foreach {inst place} $base_places {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        incr moved_now
+    }
+}
+if {$moved_now} {
+    error "legalizing the scan hold buffers moved $moved_now base cells"
+}
+check_placement -verbose
+
 # chains after the splices, walked from scan_out back to scan_in
 set lengths [check_scan_chains $chain_count]
 if {[lsort -unique $lengths] ne $longest} {
@@ -424,7 +478,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_file
 
 # every pin of a new cell is connected
-foreach inst $new_cells {
+foreach inst [concat $new_cells $hold_buffers] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
             error "[$inst getName]/[[$iterm getMTerm] getName] is left open"
@@ -476,10 +530,14 @@ puts $report "scan splices (chain, position, flop, after, before, um to each)"
 foreach line $splices {
     puts $report "  $line"
 }
+puts $report "scan hold buffers: [llength $hold_buffers]"
+foreach line $hold_lines {
+    puts $report "  $line"
+}
 puts $report "chains: $chain_count of $longest flops"
 puts $report "nets changed: [llength $nets]"
 foreach net [lsort [lmap net $nets {$net getName}]] {
     puts $report "  $net"
 }
 close $report
-utl::info FLW 63 "[llength $new_cells] cells added, [llength $moves] pins reconnected, [llength $nets] nets changed, [expr {$routed ? "unrouted for the round" : "still wired"}]"
+utl::info FLW 63 "[llength $new_cells] cells and [llength $hold_buffers] scan hold buffers added, [llength $moves] pins reconnected, [llength $nets] nets changed, [expr {$routed ? "unrouted for the round" : "still wired"}]"
