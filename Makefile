@@ -81,6 +81,17 @@ views: views-base eco-views
 views-base: gds
 	$(call stage,views,$(BUILD_DIR)/eco/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/views.sh $(LIB)/views.tcl $(SDC_FILES),bash $(LIB)/views.sh $(BUILD_DIR)/eco/final.odb $(BUILD_DIR)/views)
 
+# The hand-off SDC of each mode read alone with each corner's netlist and SPEF, both revisions
+.PHONY: check-views
+check-views:
+	@failed=0; \
+	for views in $(BUILD_DIR)/views $(ECO_BUILD)/views; do for mode in func shift; do for corner in slow fast; do \
+	  status=0; output=$$(VIEWS_DIR=$$views MODE=$$mode CORNER=$$corner timeout 900 sta -no_init -no_splash -exit \
+	    flow/check/handoff_sdc.tcl 2>&1) || status=$$?; \
+	  grep -E '^(PASS|FAIL|worst|albite)' <<< "$$output"; \
+	  if [ $$status -ne 0 ]; then echo "FAIL $$views $$mode $$corner: exit $$status"; failed=1; fi; \
+	done; done; done; exit $$failed
+
 check-floorplan: place
 	$(OPENROAD) flow/check/floorplan_check.tcl
 

@@ -353,9 +353,10 @@ of an SRAM clock pin (``fe0``).
 Views
 -----
 
-``make views`` writes the views into ``build/albite_fde/views/`` from
-the routed database after the timing ECO, and ``make gds`` streams the
-GDS beside that database. Every step is an OpenROAD session of its own.
+``make views`` writes the views of both revisions: the base's into ``build/albite_fde/views/``
+from the routed database after the timing ECO, and the ECO revision's into
+``build/albite_fde_eco/views/`` from its routed database, with the same script. ``make gds`` and
+``make eco-gds`` stream each GDS beside its database. Every step is an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +428,49 @@ a timer reads them as black boxes (22 cell types), which changes no
 path. The ``area`` of the Liberty views is that of the cells and macros
 (20,809 µm²), so the footprint (38,583 µm²) must be taken from the LEF.
 
+Revisions
+---------
+
+Two revisions are handed over, built by the same ``make`` from one checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - ``albite_fde`` (base)
+     - ``albite_fde_eco`` (change order)
+   * - final database
+     - ``build/albite_fde/eco/final.odb``
+     - ``build/albite_fde_eco/layout/final.odb``
+   * - GDS
+     - ``build/albite_fde/eco/final.gds`` (``make gds``)
+     - ``build/albite_fde_eco/layout/final.gds`` (``make eco-gds``)
+   * - views
+     - ``build/albite_fde/views/``
+     - ``build/albite_fde_eco/views/``
+   * - chain file
+     - ``build/albite_fde/cts/chains.txt``
+     - ``build/albite_fde_eco/layout/chains.txt``
+   * - scan chains
+     - 12 of 872 flops, 4 of 871
+     - 16 of 872 flops
+   * - behaviour at the ports
+     - Interface
+     - Interface, with the rule and the input rule of its Change order section
+
+The ECO revision is the base database with 23 cells added: the change order's 19 (four of them
+the wait-count flops, on the existing clock leaf ``clknet_leaf_88_cap0.clk_regs``) and one
+hold buffer on each new scan link. Pins, outline, macros, clock tree and power grid are those
+of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them to it.
+The views of both revisions carry the same file names (the top module is ``albite_fde`` in
+both), so the chip takes one set or the other, never both.
+
+Two things differ for the chip's test. Each of chains 12 to 15 has one more flop, so every
+chain of the ECO revision has an even length and none inverts end to end; patterns made for the
+base revision shift one position short on those four chains. And the ECO revision asks the front
+end for the input rule in Interface, Change order, which awaits the front end's approval.
+
 Open
 ----
 
@@ -441,7 +485,10 @@ Open
 - The floorplan check on this database fails ``sched_density`` (60.1% of
   the row area around ``sched`` against the plan's limit of below 60%).
   It concerns the room for the change order, not the views.
-- The views above are those of the base revision. The ECO revision
-  ``albite_fde_eco`` has the same pins, outline, clock tree and power
-  grid, and it will be handed over with the same set of views once it
-  is signed off.
+- The figures of the sections above (boundary clock, Liberty arcs,
+  power, drop) were measured on the base revision of the frozen outline
+  pass, and the fresh-session check of the hand-off SDC was made on its
+  views. The release build's figures of both revisions are in run
+  record "Release 1.0 build"; those sections were not measured again on
+  its views.
+- The ECO revision's input rule awaits the front end's approval.
