@@ -295,39 +295,53 @@ Specification now carries that figure as the planned size.
        14,699 broken nets), and the full reroute that replaced it costs
        about 6 ps of hold against a margin of +3.0 ps.
      - serious
-     - Planned: prove an incremental round on the base database with a
-       trial edit before the change, accepted when the rerouted net
-       count is close to the edited count.
-     - open: the trial-edit route on the base database, with its
-       rerouted net count and hold at FF
-     - open. The round (flow/lib/eco_round.tcl) and a trial of four
-       buffers ahead of ``sched`` registers (eco/route_trial.tcl) were
-       run on the frozen outline database. Only the 8 edited nets lost
-       their wires, but detailed routing still reads the whole block: pin
-       access took 8.5 minutes and memory reached 31 GB within 5 minutes
-       of the first iteration. The trial was stopped there to keep memory
-       for the base rebuild, so its rerouted count is not known.
+     - One incremental round (flow/lib/eco_round.tcl): fill out,
+       ``global_route -start_incremental``, the edits, wires destroyed
+       on the changed nets only, ``-end_incremental``, the edited
+       database written once. Detailed routing runs in sessions
+       (flow/lib/eco_route.sh); a session stopped by DRT-1231 on an
+       untouched pin names that pin's net, and the next session
+       unroutes it too and starts again from the edited database.
+     - the ECO routing round on the routed base (run record "ECO routing
+       round"), and [frozen] ``nets_rerouted`` of the ECO sign-off run
+     - fixed (run record "ECO routing round", attempt 2): 38 changed nets
+       and 1 net for pin access unrouted, 0 violations after two
+       sessions, [frozen] reports 95 nets rerouted (the router's repair
+       moved 56 neighbours) and 0 base cells moved. In the release build
+       (run record "Release 1.0 build") 42 changed nets and the same net
+       for pin access gave 103 nets rerouted, 0 violations, and the ECO
+       revision's sign-off passed, [frozen] included.
    * - E4
      - Four flops spliced into one chain break the chain balance (871
        against 875), the scan simulation reads a stale chain file, and
        the frozen clock-tree check counts the new sinks.
      - moderate
-     - Planned: splice the flops so the chains stay balanced, write the
-       ECO revision's own chain file, and list the new flops as
-       exceptions to the frozen clock tree.
-     - open: the scan shift simulation on the ECO netlist with its own
-       chain file, and the frozen check of the ECO sign-off
-     - open
+     - One new flop is spliced into each of chains 12 to 15, after the
+       chain flop nearest to it, so all 16 chains hold 872. The ECO
+       writes its own chain file (``build/albite_fde_eco/layout/chains.txt``),
+       ``make eco-scan-sim`` reads it, and [frozen] ``except`` lists
+       ``u_sched.capture_wait*``. Each new link to the following flop
+       has a hold buffer (one link missed hold by 0.4 ps without it).
+     - layout check ``scan_chains`` and the scan shift simulation on the
+       ECO netlist with its chain file; [frozen] ``clock_tree``
+     - fixed: 16 chains of 872, shift through all 16 and capture pass on
+       the ECO netlist, [frozen] ``clock_tree`` passes with the four
+       flops excepted (run record "ECO routing round", attempt 2)
    * - E5
      - The 80-ps reserve is held at ``sched`` and the wrapper registers,
        but not at the ``u_capture`` registers fed by
        ``cap_write_grant``, which the change lengthens.
      - not shown
-     - Planned: report those endpoints' slack on the routed base and
-       hold them to the same reserve.
-     - slack of the ``u_capture`` endpoints from ``sched`` on the routed
-       base database (grant loop report)
-     - shown (run record "Clock closure"): 85.3 ps at SS, above the 80-ps
-       reserve but the thinnest of the loop. The ECO's gate on the pass-0
-       grant lengthens the write grant's cone, so the ECO revision's
-       timing must read these endpoints again.
+     - The reserve is what the change order spends. Its slack is
+       reported at all three groups of endpoints before and after the
+       change, and the ECO revision must still meet timing at SS with
+       OCV, with no repair beyond what the change breaks.
+     - grant loop report on the routed base and on the ECO database;
+       the ECO sign-off run's slack
+     - shown (run record "Release 1.0 build"): before / after the change,
+       121.1 / 121.1 ps at ``sched``, 125.1 / 105.1 ps at the wrapper
+       registers and 85.3 / 64.5 ps at the capture unit's registers from
+       ``sched``. The ECO's worst setup path, +10.8 ps at SS with OCV,
+       runs from ``cap_head_valid[1]`` through the change's three gates
+       to ``u_capture.g_queue[0].tail_data[35]``. Met, with the reserve
+       spent as planned.

@@ -61,9 +61,10 @@ eco-views: eco-gds
 
 # The project's layout checks on the ECO database (against the base floorplan), and what the change
 # order freezes that sign-off's [frozen] table has no key for (macros, power grid, base cells).
-eco-check: eco-layout
+# The ECO database has no SPEF beside it, so the clock reports read the slow SPEF of its views.
+eco-check: eco-views
 	@failed=0; \
-	CHECK_STAGE=route bash flow/check/run_checks.sh $(ECO_BUILD)/layout/final.odb || failed=1; \
+	CHECK_SPEF=$(ECO_BUILD)/views/$(DESIGN_NAME)_slow.spef CHECK_STAGE=route bash flow/check/run_checks.sh $(ECO_BUILD)/layout/final.odb || failed=1; \
 	ECO_DB=$(ECO_BUILD)/layout/final.odb BASE_DB=$(BUILD_DIR)/eco/final.odb \
 	  $(OPENROAD) flow/check/eco_frozen.tcl 2>&1 | tee $(ECO_BUILD)/layout/eco_frozen.rpt || failed=1; \
 	exit $$failed

@@ -148,7 +148,7 @@ Runs
      - 0
      - 16,250 um2 of cells, die 38,583 um2
      - Clock closure
-   * - ECO revision on the clock closure database, routing round
+   * - ECO revision on the clock closure database, routing round, attempt 1
      - ECO (stopped, DRT-1231)
      - n/a
      - n/a
@@ -157,3 +157,30 @@ Runs
      - 129 at 70% of the first iteration
      - 19 cells added
      - ECO routing round
+   * - ECO revision on the clock closure database, attempt 2 (routing sessions)
+     - ECO routed, partial sign-off
+     - +10.0 ps (SS)
+     - 0
+     - -0.4 ps (FF), new scan link
+     - 0
+     - 0
+     - 19 cells added, 95 nets rerouted
+     - ECO routing round
+   * - release build, base revision
+     - sign-off (PASS)
+     - +18.2 ps (SS)
+     - 0
+     - +3.8 ps (FF)
+     - 0
+     - 0
+     - 16,250 um2 of cells, die 38,583 um2
+     - Release 1.0 build
+   * - release build, ECO revision
+     - sign-off (PASS)
+     - +10.8 ps (SS)
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 0
+     - 23 cells added, 103 nets rerouted, 16,254 um2 of cells
+     - Release 1.0 build

@@ -64,7 +64,8 @@ foreach net [$block getNets] {
         break
     }
 }
-set spef "[file rootname $database].spef"
+# CHECK_SPEF names the parasitics when they are not beside the database.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $database].spef"}]
 if {$routed && [file readable $spef]} {
     read_spef $spef
     set parasitics "extracted ($spef)"
