@@ -167,7 +167,24 @@ signoff: gds views
 	$(MAKE) --no-print-directory eco-fourstate || failed=1; \
 	wait $$scan || failed=1; cat build/scan_sim.log; \
 	wait $$scan_eco || failed=1; cat build/scan_sim_eco.log; \
+	$(MAKE) --no-print-directory recovery-report || failed=1; \
 	exit $$failed
+
+# Power by group and unit, the cells that each stage adds, hold cells on scan links and flops by
+# clock enable, for both revisions, from the stage databases and the sign-off power runs
+RECOVERY_TABLES = $(BUILD_DIR)/recovery
+RECOVERY_REPORT ?= build/recovery_report.txt
+.PHONY: recovery-report
+recovery-report:
+	for stage in place scan cts grt; do \
+	  RECOVERY_DB=$(BUILD_DIR)/$$stage/$$stage.odb RECOVERY_DIR=$(RECOVERY_TABLES)/$$stage $(OPENROAD) flow/report/recovery.tcl; \
+	done
+	RECOVERY_DB=$(BUILD_DIR)/route/final.odb RECOVERY_DIR=$(RECOVERY_TABLES)/route $(OPENROAD) flow/report/recovery.tcl
+	RECOVERY_DB=$(BUILD_DIR)/eco/final.odb RECOVERY_DIR=$(RECOVERY_TABLES)/eco $(OPENROAD) flow/report/recovery.tcl
+	RECOVERY_DB=$(ECO_BUILD)/layout/final.odb RECOVERY_DIR=$(RECOVERY_TABLES)/eco_revision $(OPENROAD) flow/report/recovery.tcl
+	$(PYTHON_EXE) flow/report/recovery.py --build $(BUILD_DIR) --tables $(RECOVERY_TABLES) --signoff build/signoff/full \
+	  --limits signoff/albite_fde.limits.toml --eco-build $(ECO_BUILD) --eco-tables $(RECOVERY_TABLES)/eco_revision \
+	  --eco-signoff build/signoff/eco --output $(RECOVERY_REPORT)
 
 # The signoff runs end with PARTIAL (exit 0) or FAIL (exit 1), so a miss stops the target.
 # The checks on the RTL and the flow through placement share nothing, so they run side by side,

@@ -106,7 +106,7 @@ input.
 Both modes use 28 ps of setup and 8 ps of hold uncertainty. The AO22 is
 not a glitch-free mux, so the chip must change ``scan_mode`` only while
 both clocks are stopped. ``scan_en`` also drives the test enable of the
-seven clock gates, so it must stay low in functional operation.
+20 clock gates, so it must stay low in functional operation.
 
 Port timing budgets
 -------------------

@@ -125,6 +125,14 @@ Gates cover datapath registers only. Control state stays on the ungated
 clock, because a unit whose gate is closed during reset would otherwise
 come out of reset unknown.
 
+Each SRAM wrapper gates its macro's clock with its registered chip
+enable, so a macro sees a clock edge only in the cycles that carry a
+request. The macro's Liberty view charges 1.345 pJ for every clock edge
+whether the chip enable is high or not, and the macros are enabled in 15
+to 68% of the ``workload`` cycles. The functional enable of these 13
+gates is held low while ``scan_en`` is high, so that in scan shift the
+test enable alone runs them, as for the other seven.
+
 Reset
 -----
 
@@ -526,12 +534,12 @@ they have to spare. Clock gates stand at the root of their unit's
 datapath subtree, and the control flops of every unit hang on the
 ungated clock.
 
-The SRAM clock pins are taken off the net before the tree is built. Each
-macro is then hung on a BUFx8 of its own, placed beside its clock pin
-and fed from the trunk net two levels above the leaf buffer of the
-registers that drive the macro's inputs. Only leaves that reach the
-clock mux without a clock gate are used, so a macro keeps its clock
-while its unit is idle. The macro's clock pin is 25 fF, and in the first
+The SRAM clock gates are taken off the net before the tree is built.
+Each is then placed beside its macro's clock pin and fed from the trunk
+net two levels above the leaf buffer of the registers that drive the
+macro's inputs. Only leaves that reach the clock mux without a register
+clock gate are used, so a macro's clock follows its own chip enable and
+not its unit's datapath gate. The macro's clock pin is 25 fF, and in the first
 passes it hung straight on a level-4 trunk net, which slowed every leaf
 below that net by up to 50 ps and set the skew of the whole tree.
 

@@ -1,14 +1,12 @@
 --- a/rtl/sched.sv
 +++ b/rtl/sched.sv
-@@ -372,10 +372,21 @@
+@@ -373,7 +373,21 @@
    assign p0f_bank = p0f_unit[0];
    assign p0f_kind = slot_kind[p0f_slot];
  
--  assign p0f_grant = p0f_request && !(p0f_completion && fwd_completion_q);
+-  assign p0f_grant_raw = p0f_request && !(p0f_completion && fwd_completion_q);
 +  // Capture-write grant
- 
--  // Capture-write grant. A queue head is written whenever forward pass 0
--  // leaves its bank alone this cycle.
++
 +  // A queue head that has been refused for two cycles takes its bank ahead
 +  // of forward pass 0, which keeps its step and asks again in the next
 +  // cycle. Any other head is written when pass 0 leaves its bank alone.
@@ -21,11 +19,20 @@
 +    end
 +  end
 +
-+  assign p0f_grant = p0f_request && !(p0f_completion && fwd_completion_q) && !capture_urgent[p0f_bank];
++  assign p0f_grant_raw = p0f_request && !(p0f_completion && fwd_completion_q) && !capture_urgent[p0f_bank];
  
+   // Grant buffer
+   // A netlist change of the pass-0 grant needs one net that every reader takes, so the grant is
+@@ -383,15 +397,23 @@
+     .Y(p0f_grant)
+   );
+ 
+-  // Capture-write grant. A queue head is written whenever forward pass 0
+-  // leaves its bank alone this cycle.
+-
    always_comb begin
      for (int bank = 0; bank < 2; bank++) begin
-@@ -383,6 +394,17 @@
+       cap_write_grant[bank] = cap_head_valid[bank] && !(p0f_grant && (p0f_bank == bank[0]));
      end
    end
  
@@ -43,7 +50,7 @@
    // Inverse pass-0 request
  
    logic       p0i_started;
-@@ -1244,6 +1266,8 @@
+@@ -1253,6 +1275,8 @@
    // Checks
  
    logic [12:0] granted_twice;
@@ -52,7 +59,7 @@
    logic        fwd_barrier_ok;
    logic        inv_barrier_ok;
    logic        fwd_result_ok;
-@@ -1263,6 +1287,12 @@
+@@ -1272,6 +1296,12 @@
      end
      granted_twice[REF] = (int'(copy_write_valid) + int'(ref_read_reserved) + int'(est_grant && est_accumulate)) > 1;
  
@@ -65,7 +72,7 @@
      // no middle-pass read while the previous pass of its slot still writes back
      fwd_barrier_ok = 1'b1;
      fwd_result_ok = 1'b1;
-@@ -1299,6 +1329,9 @@
+@@ -1308,6 +1338,9 @@
        ref_reservations_never_meet: assert (!(copy_write_valid && ref_read_reserved));
        pass_barrier: assert (fwd_barrier_ok && inv_barrier_ok && fwd_result_ok && inv_result_ok);
        est_word_pairs: assert ((sram_ce[EST0] == sram_ce[EST1]) && (sram_we[EST0] == sram_we[EST1]) && (sram_addr[EST0] == sram_addr[EST1]));

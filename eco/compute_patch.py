@@ -3,14 +3,16 @@
 
 Usage: compute_patch.py BASE.v ECO.v --renames REGISTER_CONES.rpt --out DIR [--libs LIB ...]
 
-The base netlist has no net for p0f_grant. Its grant terms combine p0f_request with one net for
-!(p0f_completion && fwd_completion_q), so the capture_urgent gate goes on that net. The p0f_step
-registers fold their enable into the same two nets, so their next-state cells get one pin each
-moved as well. DIR receives the patch, the patched netlist and the cut netlists of the proof.
+The change order gates p0f_grant with the capture_urgent term of its bank. The base RTL drives
+p0f_grant from a kit buffer and keeps p0f_bank as a net, so the patch moves the buffer's output to
+a new net and lets an AND gate of the raw grant and the free bank drive the base net, with all its
+loads and buffers. The wait counters take their clear from their own copy of the write grants.
+DIR receives the patch, the patched netlist and the cut netlists of the proof.
 
 In the patch, a base net is named by its driver (instance and pin), because buffers of the
 physical flow may split it. A clock pin names the clock and the register whose clock leaf the
-new register joins, and "new" names a net of the patch.
+new register joins, and "new" names a net of the patch. An output pin that names a base net by
+its driver takes that net over once the driver has moved.
 """
 import argparse
 import hashlib
@@ -27,14 +29,10 @@ CELL = "_ASAP7_75t_L"
 FLOP = "DFFHQNx1" + CELL
 SCAN_FLOP = "SDFHx1" + CELL
 
-# RTL registers as the ECO netlist names them. Synthesis names a register after the first RTL
-# signal that carries it, so the pass-0 state takes names from the engine tag that copies it.
-P0F_SLOT = "u_sched.engine_tag[60]"
-P0F_UNIT = ["u_sched.engine_tag[48]", "u_sched.engine_tag[56]", "u_sched.engine_tag[57]", "u_sched.engine_tag[58]", "u_sched.engine_tag[59]"]
-P0F_STEP = ["u_sched.engine_tag[53]", "u_sched.engine_tag[54]"]
-FWD_COMPLETION_Q = "u_sched.fwd_completion_q"
-P0F_ORDER_READY = "u_sched.p0f_order_ready"
-SLOT_READY = ["slot_ready[0]", "slot_ready[1]"]
+# kept nets of the base RTL, and registers as both netlists name them
+GRANT_BUFFER = "u_sched.u_grant_buffer"
+GRANT_GATE = "u_sched.p0f_grant_gate$eco"
+P0F_BANK = "u_sched.p0f_bank"
 CAP_HEAD_VALID = ["cap_head_valid[0]", "cap_head_valid[1]"]
 CAPTURE_WAIT = "u_sched.capture_wait"
 
@@ -43,18 +41,21 @@ class Words:
     """Random words per key, some of them biased so that wide ORs and ANDs also toggle."""
 
     def __init__(self, seed):
-        self.generator = random.Random(seed)
+        self.seed = seed
         self.words = {}
 
+    # Each key's words come from its own hash, so that they do not depend on the order in which
+    # sets of names are walked.
     def __call__(self, key):
         if key not in self.words:
-            draw = self.generator.getrandbits
-            mode = self.generator.randrange(4)
-            value = draw(WIDTH)
+            digest = hashlib.shake_256(f"{self.seed} {key}".encode()).digest(4 * WIDTH // 8)
+            mode = digest[0] % 4
+            draws = [int.from_bytes(digest[index * WIDTH // 8:(index + 1) * WIDTH // 8], "big") for index in range(1, 4)]
+            value = draws[0]
             if mode == 1:
-                value &= draw(WIDTH) & draw(WIDTH)
+                value &= draws[1] & draws[2]
             elif mode == 2:
-                value |= draw(WIDTH) | draw(WIDTH)
+                value |= draws[1] | draws[2]
             self.words[key] = value
         return self.words[key]
 
@@ -95,8 +96,11 @@ def apply(netlist, cells, reconnect):
             register = name.split("$")[0]
             netlist.registers[register] = name
             netlist.register_of[name] = register
+            netlist.canonical[register] = register
     for instance, pin, net in reconnect:
         netlist.cells[instance][1][pin] = [net]
+        if netlist.is_output(netlist.cells[instance][0], pin):
+            netlist.driver[net] = (instance, pin)
     attach_loads(netlist)
 
 
@@ -106,7 +110,8 @@ def endpoint_mismatches(base, eco, renames, seeds):
     for seed in seeds:
         words = Words(seed)
         base_value = base.simulate(lambda name: words("register " + name), lambda net: words("net " + net))
-        eco_value = eco.simulate(lambda name: words("register " + renames.get(name, name)), lambda net: words("net " + net))
+        eco_value = eco.simulate(lambda name: words("register " + base.canonical.get(renames.get(name, name), renames.get(name, name))),
+                                 lambda net: words("net " + net))
         for name in eco.registers:
             partner = renames.get(name, name)
             if partner not in base.registers or eco_value(eco.d_net(name)) != base_value(base.d_net(partner)):
@@ -122,7 +127,7 @@ def nets_with_function(netlist, function, seeds):
     for seed in seeds:
         words = Words(seed)
         value = netlist.simulate(lambda name: words("register " + name), lambda net: words("net " + net))
-        target = function(lambda name: words("register " + name))
+        target = function(lambda name: words("register " + netlist.canonical.get(name, name)))
         matches = {net for net in (candidates if candidates is not None else netlist.driver) if value(net) == target}
         candidates = matches
     return sorted(candidates)
@@ -176,7 +181,7 @@ def write_patched(source, target, cells, reconnect, new_nets):
         sys.exit(f"compute_patch: reconnected {done} of {len(reconnect)} pins in {target}")
 
 
-def write_cut(netlist, path, renames=None):
+def write_cut(netlist, path, renames=None, canonical=None):
     """The netlist's logic between registers, macros, clock gates and ports, as one module.
 
     A register becomes an input for its output and outputs for its D and clock pins, named by
@@ -192,8 +197,14 @@ def write_cut(netlist, path, renames=None):
     for name, (kind, pins) in sorted(netlist.cells.items()):
         if kind.startswith(("DFF", "SDF")):
             register = renames.get(netlist.register_of[name], netlist.register_of[name])
-            state = "q_" + sanitize(register)
-            inputs[state] = None
+            copy = renames.get(netlist.canonical[netlist.register_of[name]], netlist.canonical[netlist.register_of[name]])
+            if canonical:
+                copy = canonical.get(copy, copy)
+            state = "q_" + sanitize(copy)
+            if netlist.register_of[name] in netlist.constant:
+                state = "1'b1" if netlist.constant[netlist.register_of[name]] else "1'b0"
+            else:
+                inputs[state] = None
             for pin, bits in pins.items():
                 if pin == "QN":
                     body.append(f"  assign {net(bits[0])} = ~{state};")
@@ -290,33 +301,21 @@ def main():
     def driver(net):
         return list(base.driver[net])
 
-    # RTL signals over the registers
-    def signals(value):
-        inverse = lambda word: ~word & MASK
-        unit = [value(register(name)) for name in P0F_UNIT]
-        step = [value(register(name)) for name in P0F_STEP]
-        slot = value(register(P0F_SLOT))
-        ready = [value(register(name)) for name in SLOT_READY]
-        head_valid = [value(register(name)) for name in CAP_HEAD_VALID]
-        started = 0
-        for word in unit + step:
-            started |= word
-        slot_ready = (ready[1] & slot) | (ready[0] & inverse(slot))
-        request = started | (slot_ready & value(register(P0F_ORDER_READY)))
-        completion = step[0] & step[1]
-        completion_free = inverse(completion & value(register(FWD_COMPLETION_Q)))
-        grant = request & completion_free
-        read = [grant & inverse(unit[0]), grant & unit[0]]
-        return dict(completion_free=completion_free, grant=grant, completion_grant=completion & grant,
-                    write_grant=[head_valid[bank] & inverse(read[bank]) for bank in range(2)])
+    def kept_net(name):
+        for net in (name, "\\" + name):
+            if net in base.driver:
+                return net
+        sys.exit(f"compute_patch: the base netlist has no driven net {name}")
 
-    completion_free = one_net(base, "!(p0f_completion && fwd_completion_q)", lambda value: signals(value)["completion_free"], seeds)
-    completion_grant = one_net(base, "p0f_grant && p0f_completion", lambda value: signals(value)["completion_grant"], seeds)
-    write_grant = [one_net(base, f"cap_write_grant[{bank}]", lambda value, bank=bank: signals(value)["write_grant"][bank], seeds) for bank in range(2)]
+    if GRANT_BUFFER not in base.cells:
+        sys.exit(f"compute_patch: the base netlist has no {GRANT_BUFFER}")
+    grant = base.cells[GRANT_BUFFER][1]["Y"][0]
+    bank = kept_net(P0F_BANK)
+    grant_driver = base.driver[grant]
 
     # new registers, named and clocked as in the ECO netlist, cleared by the reset stage it uses
     eco_flops = {eco.register_of[cell]: cell for cell in eco.register_of if eco.register_of[cell].startswith(CAPTURE_WAIT)}
-    if sorted(eco_flops) != [f"{CAPTURE_WAIT}[{bank}][{bit}]" for bank in range(2) for bit in range(2)]:
+    if sorted(eco_flops) != [f"{CAPTURE_WAIT}[{bank_index}][{bit}]" for bank_index in range(2) for bit in range(2)]:
         sys.exit(f"compute_patch: unexpected new registers {sorted(eco_flops)}")
     clocks = {eco.clock_net(name) for name in eco_flops}
     leaves = set()
@@ -335,65 +334,53 @@ def main():
         sys.exit(f"compute_patch: no base clock net {clock}")
 
     reset = inverted(resets[0])
-    unit_inverted = inverted(P0F_UNIT[0])
-    step_inverted = [inverted(name) for name in P0F_STEP]
     head_inverted = [inverted(name) for name in CAP_HEAD_VALID]
-    wait_inverted = lambda bank, bit: f"{CAPTURE_WAIT}_n[{bank}][{bit}]"
-    gated = "u_sched.p0f_completion_free"
+    wait_inverted = lambda bank_index, bit: f"{CAPTURE_WAIT}_n[{bank_index}][{bit}]"
+    raw = "u_sched.p0f_grant_buffered"
+    bank_inverted = "u_sched.p0f_bank_n"
 
     def gate(master, output, **inputs):
         return (output + "$eco", master + CELL, dict(inputs, Y=output))
 
-    cells = []
-    for bank in range(2):
-        for bit in range(2):
-            cells.append((eco_flops[f"{CAPTURE_WAIT}[{bank}][{bit}]"], FLOP,
-                          dict(CLK=clock, D=f"{CAPTURE_WAIT}_next[{bank}][{bit}]", QN=wait_inverted(bank, bit))))
+    def patch_cells(urgent_bank):
+        cells = []
+        for bank_index in range(2):
+            for bit in range(2):
+                cells.append((eco_flops[f"{CAPTURE_WAIT}[{bank_index}][{bit}]"], FLOP,
+                              dict(CLK=clock, D=f"{CAPTURE_WAIT}_next[{bank_index}][{bit}]", QN=wait_inverted(bank_index, bit))))
 
-    # urgent head of the bank that pass 0 reads, and the gated grant term
-    cells += [
-        gate("NOR2x1", "u_sched.capture_urgent[0]", A=head_inverted[0], B=wait_inverted(0, 1)),
-        gate("NOR3x1", "u_sched.capture_urgent_bank1", A=unit_inverted, B=head_inverted[1], C=wait_inverted(1, 1)),
-        gate("AOI21x1", "u_sched.capture_bank_free", A1=unit_inverted, A2="u_sched.capture_urgent[0]", B="u_sched.capture_urgent_bank1"),
-        gate("AND2x2", gated, A=completion_free, B="u_sched.capture_bank_free"),
-    ]
-
-    # wait counters, cleared by reset or a write grant, counting while the head waits
-    for bank in range(2):
-        clear = f"u_sched.capture_wait_clear[{bank}]"
-        carry = f"u_sched.capture_wait_carry[{bank}]"
-        low, high, head = wait_inverted(bank, 0), wait_inverted(bank, 1), head_inverted[bank]
+        # urgent head of the bank that pass 0 reads, and the gated grant
         cells += [
-            gate("OR2x2", clear, A=reset, B=write_grant[bank]),
-            gate("NOR2x1", carry, A=head, B=low),
-            gate("AOI221x1", f"{CAPTURE_WAIT}_next[{bank}][0]", A1=carry, A2=high, B1=head, B2=low, C=clear),
-            gate("AOI221x1", f"{CAPTURE_WAIT}_next[{bank}][1]", A1=high, A2=head, B1=high, B2=low, C=clear),
+            gate("INVx1", bank_inverted, A=bank),
+            gate("NOR2x1", "u_sched.capture_urgent[0]", A=head_inverted[0], B=wait_inverted(0, 1)),
+            gate("NOR3x1", "u_sched.capture_urgent_bank1", A=urgent_bank, B=head_inverted[1], C=wait_inverted(1, 1)),
+            gate("AOI21x1", "u_sched.capture_bank_free", A1=urgent_bank, A2="u_sched.capture_urgent[0]", B="u_sched.capture_urgent_bank1"),
+            (GRANT_GATE, "AND2x2" + CELL, dict(A=raw, B="u_sched.capture_bank_free", Y=grant)),
         ]
 
-    # The step-0 register loads (!step0 || !completion_free) && request, which holds only at
-    # step 3. Its !step0 input becomes the toggle by the gated term, and the inverter of the
-    # ungated term stays, so step 0 still holds at step 3.
-    hold = [cell for cell, pin in base.loads[completion_free] if base.cells[cell][0].startswith("INV")]
-    step_driver = [base.driver[base.d_net(register(name))][0] for name in P0F_STEP]
-    if len(hold) != 1 or {cell for cell, _ in base.loads[base.cells[hold[0]][1]["Y"][0]]} != {step_driver[0]}:
-        sys.exit("compute_patch: the step-0 hold term is not where the patch expects it")
-    reconnect = [(cell, pin, gated) for cell, pin in base.loads[completion_free] if cell != hold[0]]
-    toggle = [pin for pin, bits in base.cells[step_driver[0]][1].items() if bits[0] == step_inverted[0]]
+        # wait counters, cleared by reset or a write grant, counting while the head waits
+        for bank_index in range(2):
+            read = f"u_sched.capture_read[{bank_index}]"
+            write = f"u_sched.capture_write_grant[{bank_index}]"
+            clear = f"u_sched.capture_wait_clear[{bank_index}]"
+            carry = f"u_sched.capture_wait_carry[{bank_index}]"
+            low, high, head = wait_inverted(bank_index, 0), wait_inverted(bank_index, 1), head_inverted[bank_index]
+            cells += [
+                gate("AND2x2", read, A=grant, B=bank if bank_index else bank_inverted),
+                gate("NOR2x1", write, A=head, B=read),
+                gate("OR2x2", clear, A=reset, B=write),
+                gate("NOR2x1", carry, A=head, B=low),
+                gate("AOI221x1", f"{CAPTURE_WAIT}_next[{bank_index}][0]", A1=carry, A2=high, B1=head, B2=low, C=clear),
+                gate("AOI221x1", f"{CAPTURE_WAIT}_next[{bank_index}][1]", A1=high, A2=head, B1=high, B2=low, C=clear),
+            ]
+        return cells
 
-    # The step-1 register loads (step0 || step1) && !drop, and the base drop term is the
-    # completing grant. The new term is step0 && (step1 == gated term), which also holds step 1
-    # in a cycle that capture takes.
-    drop = [pin for pin, bits in base.cells[step_driver[1]][1].items() if bits[0] == completion_grant]
-    if len(toggle) != 1 or len(drop) != 1:
-        sys.exit("compute_patch: the p0f_step next-state cells are not where the patch expects them")
-    cells += [
-        gate("XNOR2x1", "u_sched.p0f_step_toggle[0]", A=step_inverted[0], B=gated),
-        gate("XNOR2x1", "u_sched.p0f_step_select[1]", A=step_inverted[1], B=gated),
-        gate("NOR2x1", "u_sched.p0f_step_drop[1]", A=step_inverted[0], B="u_sched.p0f_step_select[1]"),
-    ]
-    reconnect += [(step_driver[0], toggle[0], "u_sched.p0f_step_toggle[0]"), (step_driver[1], drop[0], "u_sched.p0f_step_drop[1]")]
+    # The bank's own inverse selects bank 1's urgent head, and bank 0's urgent head counts when
+    # the bank is 0. A patch with the two swapped must fail the proof.
+    cells = patch_cells(bank_inverted)
+    wrong_cells = patch_cells(bank)
+    reconnect = [(grant_driver[0], grant_driver[1], raw)]
     original = {(cell, pin): base.cells[cell][1][pin][0] for cell, pin, _ in reconnect}
-    grant_pins = len(reconnect) - 2
 
     # the patch, every base net named by its driver
     def connection(net):
@@ -433,18 +420,19 @@ def main():
     if missing:
         sys.exit(f"compute_patch: the patched netlist differs from the ECO netlist at {len(missing)} endpoints: {missing[:8]}")
     counts = {"patched": write_cut(patched, os.path.join(options.out, "cut_patched.v")),
-              "eco": write_cut(eco, os.path.join(options.out, "cut_eco.v"), renames)}
+              "eco": write_cut(eco, os.path.join(options.out, "cut_eco.v"), renames, patched.canonical)}
 
-    # two incomplete patches that the proof must reject
-    for label, partial in (("unpatched", []), ("without_step_repair", reconnect[:grant_pins])):
+    # an incomplete and a wrong patch, which the proof must reject
+    ungated = [cell for cell in cells if cell[0] != GRANT_GATE]
+    for label, trial_cells, partial in (("unpatched", ungated, []), ("wrong_bank", wrong_cells, reconnect)):
         netlist = Netlist(options.base, directions, functions)
-        apply(netlist, cells, partial)
+        apply(netlist, trial_cells, partial)
         counts[label] = write_cut(netlist, os.path.join(options.out, f"cut_{label}.v"))
         if not endpoint_mismatches(netlist, eco, renames, seeds[:2]):
             sys.exit(f"compute_patch: the {label} netlist shows no difference in simulation")
 
     print(f"new cells {len(cells)} ({len(eco_flops)} registers), reconnected pins {len(reconnect)}")
-    print(f"gated net {completion_free} from {'.'.join(driver(completion_free))}")
+    print(f"gated net {grant} from {'.'.join(grant_driver)}, moved to {raw}")
     for cell, pin, net in reconnect:
         print(f"  {cell}.{pin}: {original[(cell, pin)]} -> {net}")
     for label, (inputs, outputs) in counts.items():

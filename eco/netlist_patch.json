@@ -1,6 +1,6 @@
 {
- "base_sha256": "c76002a80bd53ababe793d6dde1a965420278b1acf905757749132be1d0cb19b",
- "eco_sha256": "39bdca4660ae0cf2d59cb8bae34867ca6b1bd25846e82d5e3d92eec0ebc7bac0",
+ "base_sha256": "29edcd6301c976d45ebb8da72e03b90a6dcf8dc747ddf36ba5477cbe3e6eae7a",
+ "eco_sha256": "c1d32afba7e87efbbd3a0143ef6b3bcfbd71e7a697c2406e11a95e68803736c9",
  "cells": [
   {
    "name": "u_sched.capture_wait[0][0]$_SDFFCE_PN0P_",
@@ -71,6 +71,22 @@
    "routed_master": "SDFHx1_ASAP7_75t_L"
   },
   {
+   "name": "u_sched.p0f_bank_n$eco",
+   "master": "INVx1_ASAP7_75t_L",
+   "pins": {
+    "A": {
+     "driver": [
+      "_096089_",
+      "Y"
+     ],
+     "net": "u_sched.p0f_bank"
+    },
+    "Y": {
+     "new": "u_sched.p0f_bank_n"
+    }
+   }
+  },
+  {
    "name": "u_sched.capture_urgent[0]$eco",
    "master": "NOR2x1_ASAP7_75t_L",
    "pins": {
@@ -79,7 +95,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011125_"
+     "net": "_011004_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[0][1]"
@@ -94,18 +110,14 @@
    "master": "NOR3x1_ASAP7_75t_L",
    "pins": {
     "A": {
-     "driver": [
-      "u_sched.engine_tag[48]$_SDFFE_PN0P_",
-      "QN"
-     ],
-     "net": "_000914_"
+     "new": "u_sched.p0f_bank_n"
     },
     "B": {
      "driver": [
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_003468_"
+     "net": "_010980_"
     },
     "C": {
      "new": "u_sched.capture_wait_n[1][1]"
@@ -120,11 +132,7 @@
    "master": "AOI21x1_ASAP7_75t_L",
    "pins": {
     "A1": {
-     "driver": [
-      "u_sched.engine_tag[48]$_SDFFE_PN0P_",
-      "QN"
-     ],
-     "net": "_000914_"
+     "new": "u_sched.p0f_bank_n"
     },
     "A2": {
      "new": "u_sched.capture_urgent[0]"
@@ -138,21 +146,59 @@
    }
   },
   {
-   "name": "u_sched.p0f_completion_free$eco",
+   "name": "u_sched.p0f_grant_gate$eco",
    "master": "AND2x2_ASAP7_75t_L",
    "pins": {
     "A": {
-     "driver": [
-      "_110413_",
-      "Y"
-     ],
-     "net": "_043478_"
+     "new": "u_sched.p0f_grant_buffered"
     },
     "B": {
      "new": "u_sched.capture_bank_free"
     },
     "Y": {
-     "new": "u_sched.p0f_completion_free"
+     "driver": [
+      "u_sched.u_grant_buffer",
+      "Y"
+     ],
+     "net": "u_sched.engine_tag[61]"
+    }
+   }
+  },
+  {
+   "name": "u_sched.capture_read[0]$eco",
+   "master": "AND2x2_ASAP7_75t_L",
+   "pins": {
+    "A": {
+     "driver": [
+      "u_sched.u_grant_buffer",
+      "Y"
+     ],
+     "net": "u_sched.engine_tag[61]"
+    },
+    "B": {
+     "new": "u_sched.p0f_bank_n"
+    },
+    "Y": {
+     "new": "u_sched.capture_read[0]"
+    }
+   }
+  },
+  {
+   "name": "u_sched.capture_write_grant[0]$eco",
+   "master": "NOR2x1_ASAP7_75t_L",
+   "pins": {
+    "A": {
+     "driver": [
+      "cap_head_valid[0]$_SDFFE_PN0P_",
+      "QN"
+     ],
+     "net": "_011004_"
+    },
+    "B": {
+     "new": "u_sched.capture_read[0]"
+    },
+    "Y": {
+     "new": "u_sched.capture_write_grant[0]"
     }
    }
   },
@@ -162,17 +208,13 @@
    "pins": {
     "A": {
      "driver": [
-      "cap0.reset_n$_DFF_P_",
+      "est0.reset_n$_DFF_P_",
       "QN"
      ],
-     "net": "_003650_"
+     "net": "_003649_"
     },
     "B": {
-     "driver": [
-      "_176791_",
-      "Y"
-     ],
-     "net": "_026283_"
+     "new": "u_sched.capture_write_grant[0]"
     },
     "Y": {
      "new": "u_sched.capture_wait_clear[0]"
@@ -188,7 +230,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011125_"
+     "net": "_011004_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[0][0]"
@@ -213,7 +255,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011125_"
+     "net": "_011004_"
     },
     "B2": {
      "new": "u_sched.capture_wait_n[0][0]"
@@ -238,7 +280,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011125_"
+     "net": "_011004_"
     },
     "B1": {
      "new": "u_sched.capture_wait_n[0][1]"
@@ -255,22 +297,60 @@
    }
   },
   {
+   "name": "u_sched.capture_read[1]$eco",
+   "master": "AND2x2_ASAP7_75t_L",
+   "pins": {
+    "A": {
+     "driver": [
+      "u_sched.u_grant_buffer",
+      "Y"
+     ],
+     "net": "u_sched.engine_tag[61]"
+    },
+    "B": {
+     "driver": [
+      "_096089_",
+      "Y"
+     ],
+     "net": "u_sched.p0f_bank"
+    },
+    "Y": {
+     "new": "u_sched.capture_read[1]"
+    }
+   }
+  },
+  {
+   "name": "u_sched.capture_write_grant[1]$eco",
+   "master": "NOR2x1_ASAP7_75t_L",
+   "pins": {
+    "A": {
+     "driver": [
+      "cap_head_valid[1]$_SDFFE_PN0P_",
+      "QN"
+     ],
+     "net": "_010980_"
+    },
+    "B": {
+     "new": "u_sched.capture_read[1]"
+    },
+    "Y": {
+     "new": "u_sched.capture_write_grant[1]"
+    }
+   }
+  },
+  {
    "name": "u_sched.capture_wait_clear[1]$eco",
    "master": "OR2x2_ASAP7_75t_L",
    "pins": {
     "A": {
      "driver": [
-      "cap0.reset_n$_DFF_P_",
+      "est0.reset_n$_DFF_P_",
       "QN"
      ],
-     "net": "_003650_"
+     "net": "_003649_"
     },
     "B": {
-     "driver": [
-      "_174841_",
-      "Y"
-     ],
-     "net": "_024814_"
+     "new": "u_sched.capture_write_grant[1]"
     },
     "Y": {
      "new": "u_sched.capture_wait_clear[1]"
@@ -286,7 +366,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_003468_"
+     "net": "_010980_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[1][0]"
@@ -311,7 +391,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_003468_"
+     "net": "_010980_"
     },
     "B2": {
      "new": "u_sched.capture_wait_n[1][0]"
@@ -336,7 +416,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_003468_"
+     "net": "_010980_"
     },
     "B1": {
      "new": "u_sched.capture_wait_n[1][1]"
@@ -351,148 +431,21 @@
      "new": "u_sched.capture_wait_next[1][1]"
     }
    }
-  },
-  {
-   "name": "u_sched.p0f_step_toggle[0]$eco",
-   "master": "XNOR2x1_ASAP7_75t_L",
-   "pins": {
-    "A": {
-     "driver": [
-      "u_sched.engine_tag[53]$_SDFFE_PN0P_",
-      "QN"
-     ],
-     "net": "_000867_"
-    },
-    "B": {
-     "new": "u_sched.p0f_completion_free"
-    },
-    "Y": {
-     "new": "u_sched.p0f_step_toggle[0]"
-    }
-   }
-  },
-  {
-   "name": "u_sched.p0f_step_select[1]$eco",
-   "master": "XNOR2x1_ASAP7_75t_L",
-   "pins": {
-    "A": {
-     "driver": [
-      "u_sched.engine_tag[54]$_SDFFE_PN0P_",
-      "QN"
-     ],
-     "net": "_004166_"
-    },
-    "B": {
-     "new": "u_sched.p0f_completion_free"
-    },
-    "Y": {
-     "new": "u_sched.p0f_step_select[1]"
-    }
-   }
-  },
-  {
-   "name": "u_sched.p0f_step_drop[1]$eco",
-   "master": "NOR2x1_ASAP7_75t_L",
-   "pins": {
-    "A": {
-     "driver": [
-      "u_sched.engine_tag[53]$_SDFFE_PN0P_",
-      "QN"
-     ],
-     "net": "_000867_"
-    },
-    "B": {
-     "new": "u_sched.p0f_step_select[1]"
-    },
-    "Y": {
-     "new": "u_sched.p0f_step_drop[1]"
-    }
-   }
   }
  ],
  "reconnect": [
   {
-   "instance": "_110421_",
-   "pin": "B",
+   "instance": "u_sched.u_grant_buffer",
+   "pin": "Y",
    "from": {
     "driver": [
-     "_110413_",
+     "u_sched.u_grant_buffer",
      "Y"
     ],
-    "net": "_043478_"
+    "net": "u_sched.engine_tag[61]"
    },
    "to": {
-    "new": "u_sched.p0f_completion_free"
-   }
-  },
-  {
-   "instance": "_110430_",
-   "pin": "A",
-   "from": {
-    "driver": [
-     "_110413_",
-     "Y"
-    ],
-    "net": "_043478_"
-   },
-   "to": {
-    "new": "u_sched.p0f_completion_free"
-   }
-  },
-  {
-   "instance": "_110441_",
-   "pin": "A",
-   "from": {
-    "driver": [
-     "_110413_",
-     "Y"
-    ],
-    "net": "_043478_"
-   },
-   "to": {
-    "new": "u_sched.p0f_completion_free"
-   }
-  },
-  {
-   "instance": "_180844_",
-   "pin": "B",
-   "from": {
-    "driver": [
-     "_110413_",
-     "Y"
-    ],
-    "net": "_043478_"
-   },
-   "to": {
-    "new": "u_sched.p0f_completion_free"
-   }
-  },
-  {
-   "instance": "_172366_",
-   "pin": "A1",
-   "from": {
-    "driver": [
-     "u_sched.engine_tag[53]$_SDFFE_PN0P_",
-     "QN"
-    ],
-    "net": "_000867_"
-   },
-   "to": {
-    "new": "u_sched.p0f_step_toggle[0]"
-   }
-  },
-  {
-   "instance": "_172341_",
-   "pin": "B",
-   "from": {
-    "driver": [
-     "_172340_",
-     "Y"
-    ],
-    "net": "_023258_"
-   },
-   "to": {
-    "new": "u_sched.p0f_step_drop[1]"
+    "new": "u_sched.p0f_grant_buffered"
    }
   }
  ]

@@ -12,9 +12,9 @@ miss a rare dependence, so the registers that the new ones reach through logic a
 """
 import argparse
 import gzip
+import hashlib
 import itertools
 import os
-import random
 import re
 import sys
 
@@ -85,6 +85,22 @@ class Netlist:
                 self.registers[REGISTER_SUFFIX.sub("", name)] = name
         self.register_of = {cell: register for register, cell in self.registers.items()}
 
+        # Registers on the same D net and clock hold the same value. Synthesis keeps such copies
+        # apart only under keep, and merges other copies into any one of them, which need not be
+        # the same one in two netlists. All copies read the value of the first name.
+        copies = {}
+        for register in sorted(self.registers):
+            copies.setdefault((self.d_net(register), self.clock_net(register)), []).append(register)
+        self.canonical = {register: members[0] for members in copies.values() for register in members}
+
+        # Registers whose D pin is tied hold that value from their first clock edge on, and are
+        # read as that constant.
+        self.constant = {}
+        for register in self.registers:
+            value = self.tied(self.d_net(register))
+            if value is not None:
+                self.constant[register] = value
+
         # macro input pins, by instance, pin and bit
         self.macro_inputs = {}
         for name, (kind, pins) in self.cells.items():
@@ -126,6 +142,23 @@ class Netlist:
     def is_leaf(self, kind):
         return kind.startswith(("DFF", "SDF", "fakeram", "TIE", "ICG"))
 
+    def tied(self, net):
+        inverted = 0
+        for depth in range(8):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            kind, pins = self.cells[driver[0]]
+            if kind.startswith("TIEHI"):
+                return MASK if not inverted else 0
+            if kind.startswith("TIELO"):
+                return 0 if not inverted else MASK
+            if not kind.startswith(("BUF", "INV")):
+                return None
+            inverted ^= kind.startswith("INV")
+            net = pins["A"][0]
+        return None
+
     def d_net(self, register):
         return self.cells[self.registers[register]][1]["D"][0]
 
@@ -146,7 +179,8 @@ class Netlist:
                 cell, pin = driver
                 kind, pins = self.cells[cell]
                 if kind.startswith(("DFF", "SDF")):
-                    stored = state(self.register_of[cell])
+                    register = self.register_of[cell]
+                    stored = self.constant[register] if register in self.constant else state(self.canonical[register])
                     result = stored if pin == "Q" else ~stored & MASK
                 elif kind.startswith("TIEHI"):
                     result = MASK
@@ -215,12 +249,14 @@ def main():
     directions, functions = read_libraries(options.libs)
     base = Netlist(options.base, directions, functions)
     eco = Netlist(options.eco, directions, functions)
-    generator = random.Random(options.seed)
     words = {}
 
+    # Each key's word comes from its own hash, so that it does not depend on the order in which
+    # sets of names are walked.
     def word(key):
         if key not in words:
-            words[key] = generator.getrandbits(WIDTH)
+            digest = hashlib.blake2b(f"{options.seed} {key}".encode(), digest_size=WIDTH // 8).digest()
+            words[key] = int.from_bytes(digest, "big")
         return words[key]
 
     new = sorted(name for name in eco.registers if name.startswith(options.new))
@@ -238,7 +274,7 @@ def main():
         pairs = dict(alias)
         paired_base = set(pairs.values())
         base_state = lambda name: word("register " + name) if name in paired_base else 0
-        eco_state = lambda name: word("register " + pairs[name]) if name in pairs else 0
+        eco_state = lambda name: word("register " + base.canonical[pairs[name]]) if name in pairs else 0
         base_value = base.simulate(base_state, lambda net: word("net " + net))
         eco_value = eco.simulate(eco_state, lambda net: word("net " + net))
         by_value = {}
@@ -255,7 +291,7 @@ def main():
 
     # every pair, macro input and output with the new registers at zero, then with them free
     def eco_state_with(new_value, pairs, batch):
-        return lambda name: new_value(name) if name in new else word(f"{batch} register " + pairs.get(name, "eco " + name))
+        return lambda name: new_value(name) if name in new else word(f"{batch} register " + (base.canonical[pairs[name]] if name in pairs else "eco " + name))
 
     def compare(pairs, batch):
         base_value = base.simulate(lambda name: word(f"{batch} register " + name), lambda net: word(f"{batch} net " + net))
@@ -315,7 +351,7 @@ def main():
         print(f"  {name}  {alias[name]}  {len(cone[name])}")
     print(f"registers reached from the new registers by logic, with no change seen: {len(reached_only)}")
     for name in reached_only:
-        print(f"  {name}  {alias[name]}")
+        print(f"  {name}  {alias.get(name, '-')}")
     print(f"cells in the cones of the new and changed registers: {len(union)}")
 
     if options.list:
@@ -326,7 +362,7 @@ def main():
             for name in changed:
                 target.write(f"{name} {alias[name]} {len(cone[name])} changed\n")
             for name in reached_only:
-                target.write(f"{name} {alias[name]} {len(eco.cone_cells(name))} reached\n")
+                target.write(f"{name} {alias.get(name, '-')} {len(eco.cone_cells(name))} reached\n")
 
     return 1 if mismatches or unpaired_eco or unpaired_base else 0
 

@@ -266,6 +266,7 @@ module albite_fde (
   sram_128x64 cap0 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[CAP0]),
     .we        (sram_we[CAP0]),
     .addr      (sram_addr[CAP0]),
@@ -276,6 +277,7 @@ module albite_fde (
   sram_128x64 cap1 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[CAP1]),
     .we        (sram_we[CAP1]),
     .addr      (sram_addr[CAP1]),
@@ -286,6 +288,7 @@ module albite_fde (
   sram_128x64 fe0 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[FE0]),
     .we        (sram_we[FE0]),
     .addr      (sram_addr[FE0]),
@@ -296,6 +299,7 @@ module albite_fde (
   sram_128x64 fe1 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[FE1]),
     .we        (sram_we[FE1]),
     .addr      (sram_addr[FE1]),
@@ -306,6 +310,7 @@ module albite_fde (
   sram_128x64 fe2 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[FE2]),
     .we        (sram_we[FE2]),
     .addr      (sram_addr[FE2]),
@@ -316,6 +321,7 @@ module albite_fde (
   sram_128x64 fe3 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[FE3]),
     .we        (sram_we[FE3]),
     .addr      (sram_addr[FE3]),
@@ -326,6 +332,7 @@ module albite_fde (
   sram_128x64 ie0 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[IE0]),
     .we        (sram_we[IE0]),
     .addr      (sram_addr[IE0]),
@@ -336,6 +343,7 @@ module albite_fde (
   sram_128x64 ie1 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[IE1]),
     .we        (sram_we[IE1]),
     .addr      (sram_addr[IE1]),
@@ -346,6 +354,7 @@ module albite_fde (
   sram_128x64 ie2 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[IE2]),
     .we        (sram_we[IE2]),
     .addr      (sram_addr[IE2]),
@@ -356,6 +365,7 @@ module albite_fde (
   sram_128x64 ie3 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[IE3]),
     .we        (sram_we[IE3]),
     .addr      (sram_addr[IE3]),
@@ -366,6 +376,7 @@ module albite_fde (
   sram_128x64 est0 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[EST0]),
     .we        (sram_we[EST0]),
     .addr      (sram_addr[EST0]),
@@ -376,6 +387,7 @@ module albite_fde (
   sram_128x64 est1 (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[EST1]),
     .we        (sram_we[EST1]),
     .addr      (sram_addr[EST1]),
@@ -386,6 +398,7 @@ module albite_fde (
   sram_256x32 ref_ram (
     .clk       (core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
     .ce        (sram_ce[REF]),
     .we        (sram_we[REF]),
     .addr      (ref_addr),

@@ -361,8 +361,9 @@ module sched (
   logic       p0f_started;
   logic       p0f_request;
   logic       p0f_completion;
+  logic       p0f_grant_raw;
   logic       p0f_grant;
-  logic       p0f_bank;
+  (* keep *) logic p0f_bank;
   logic [1:0] p0f_kind;
 
   assign p0f_slot = p0f_block[0];
@@ -372,7 +373,15 @@ module sched (
   assign p0f_bank = p0f_unit[0];
   assign p0f_kind = slot_kind[p0f_slot];
 
-  assign p0f_grant = p0f_request && !(p0f_completion && fwd_completion_q);
+  assign p0f_grant_raw = p0f_request && !(p0f_completion && fwd_completion_q);
+
+  // Grant buffer
+  // A netlist change of the pass-0 grant needs one net that every reader takes, so the grant is
+  // a kit buffer's output, which synthesis cannot fold into other logic. The bank keeps its net.
+  BUFx2_ASAP7_75t_L u_grant_buffer (
+    .A(p0f_grant_raw),
+    .Y(p0f_grant)
+  );
 
   // Capture-write grant. A queue head is written whenever forward pass 0
   // leaves its bank alone this cycle.

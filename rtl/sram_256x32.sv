@@ -2,6 +2,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -15,6 +16,7 @@ module sram_256x32 (
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
   logic [31:0] macro_data;
+  logic        macro_clk;
 
   // The registers are kept, because synthesis would otherwise merge them with another
   // wrapper's identical ones, and each wrapper's registers belong at its own macro.
@@ -43,12 +45,23 @@ module sram_256x32 (
     wdata_q <= wdata;
   end
 
+  // Macro clock gate
+  // The macro's clock pin draws its energy on every edge, enabled or not, so the macro only gets
+  // the edges of cycles with a request. The functional enable is held low in scan shift, where the
+  // test enable alone runs the clock.
+  clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (ce_q && !scan_en),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out (macro_data),
     .addr_in(addr_q),
     .we_in  (we_q),
     .wd_in  (wdata_q),
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce_q)
   );
 

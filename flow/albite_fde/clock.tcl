@@ -2,17 +2,23 @@
 
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # The tree builder would give the 13 macros a tree of their own, clocked well before or after
-# their wrapper registers. They come off here and go back on the register tree below.
-set sram_clock_net [dict create]
+# their wrapper registers. Each macro's own clock gate comes off here and goes back on the
+# register tree below.
+set sram_gate [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [$inst findITerm clk]
-    dict set sram_clock_net [$inst getName] [[$pin getNet] getName]
-    $pin disconnect
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    dict set sram_gate [$inst getName] $gate
+    [$gate findITerm CLK] disconnect
+    [$driver getNet] setSigType CLOCK
 }
 
 # tree
@@ -71,14 +77,14 @@ foreach net [$block getNets] {
     }
 }
 
-# SRAM clock pins back on the register tree
-# Each macro gets a buffer beside its clock pin, fed from the trunk net two levels above the leaf
-# buffer of the registers that drive its inputs. The macro is then clocked about 30 ps ahead of
-# them, which gives its input pins the hold margin that they need at the fast corner at little
-# cost to the read path. The pin is 25 fF, so hung straight on a trunk net it slowed every leaf
+# SRAM clock gates back on the register tree
+# Each macro's gate is placed beside its clock pin and fed from the trunk net three levels above
+# the leaf buffer of the registers that drive its inputs. The macro is then clocked ahead of them,
+# which gives its input pins the hold margin that they need at the fast corner at little cost to
+# the read path. The pin is 25 fF, so hung straight on a trunk net it slowed every leaf
 # below that net by up to 50 ps.
 
-# A macro must never sit behind a clock gate, so only leaves that reach the clock mux through
+# A macro must never sit behind a register clock gate, so only leaves that reach the clock mux through
 # buffers alone are taken.
 proc ungated {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
@@ -131,7 +137,7 @@ proc input_register {net} {
     return ""
 }
 
-foreach {macro_name old_net} $sram_clock_net {
+foreach {macro_name gate} $sram_gate {
     set macro [$block findInst $macro_name]
     set leaves [dict create]
     foreach pin [$macro getITerms] {
@@ -161,10 +167,18 @@ foreach {macro_name old_net} $sram_clock_net {
     if {$parent eq ""} {
         error "leaf buffer [$leaf_buffer getName] of $macro_name has no input net"
     }
-    set trunk_buffer [[$parent getFirstOutput] getInst]
-    foreach iterm [$trunk_buffer getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set parent [$iterm getNet]
+    # The gate is slower than a buffer, so it taps the trunk one level higher than a buffer did.
+    # Two levels above the leaf, the tree stage of the first trial put 666 hold cells at the macro
+    # inputs, against 84 with a buffer there.
+    for {set level 0} {$level < 2} {incr level} {
+        set trunk_buffer [[$parent getFirstOutput] getInst]
+        if {[$trunk_buffer getName] eq "u_clock_mux.u_cell"} {
+            break
+        }
+        foreach iterm [$trunk_buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set parent [$iterm getNet]
+            }
         }
     }
 
@@ -175,16 +189,10 @@ foreach {macro_name old_net} $sram_clock_net {
     } else {
         set x [expr {[$macro_box xMax] + [dbu 1.0]}]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_sram_[lindex [split $macro_name .] 0]]
-    set net [odb::dbNet_create $block clknet_sram_[lindex [split $macro_name .] 0]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    [$macro findITerm clk] connect $net
-    $buffer setLocation $x [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    utl::info FLW 20 "$macro_name clocked through [$buffer getName] from [$parent getName], ahead of leaf $leaf ([dict get $leaves $leaf] input registers)"
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation $x [$pin_box yMin]
+    $gate setPlacementStatus PLACED
+    utl::info FLW 20 "$macro_name clocked through [$gate getName] from [$parent getName], ahead of leaf $leaf ([dict get $leaves $leaf] input registers)"
 }
 
 # root delays

@@ -162,6 +162,7 @@ foreach name [dict keys $new_nets] {
 set new_cells {}
 set flops {}
 set base_pins {}
+set takeovers {}
 set clock_pins {}
 foreach entry $patch_cells {
     set name [dict get $entry name]
@@ -182,6 +183,8 @@ foreach entry $patch_cells {
         set iterm [find_iterm $inst $pin]
         if {[dict exists $connection new]} {
             rewire $iterm [dict get $new_nets [dict get $connection new]]
+        } elseif {[dict exists $connection driver] && [$iterm isOutputSignal]} {
+            lappend takeovers $iterm [driver_net $connection]
         } elseif {[dict exists $connection driver]} {
             lappend base_pins $iterm [net_copies [driver_net $connection]]
         } elseif {[dict exists $connection leaf_of]} {
@@ -215,6 +218,14 @@ foreach entry $patch_moves {
 }
 if {[llength $moves] != [llength $patch_moves]} {
     error "[llength $moves] of [llength $patch_moves] pins reconnected"
+}
+
+# base nets taken over by a new cell, once their driver has moved
+foreach {iterm net} $takeovers {
+    if {[$net getFirstOutput] ne "NULL"} {
+        error "[$net getName] is still driven, so [[$iterm getInst] getName] can't drive it"
+    }
+    rewire $iterm $net
 }
 
 # placement at the centre of the connected pins

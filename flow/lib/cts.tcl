@@ -46,7 +46,8 @@ report_worst_slack -min -digits 1 >> $reports/skew_before_repair.rpt
 
 # setup repair
 # The grant loop keeps its 80 ps margin for the change order, as at placement.
-set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK \
+    u_capture.*/CLK cap_head_*/CLK]]
 set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
@@ -61,7 +62,14 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
+# Scan links (QN to the next SI, a few microns of wire) are repaired to a margin of their own. At
+# the 10 ps of the other endpoints, a third of them took a hold buffer although their own hold
+# slack at sign-off was 15 ps with a capture clock within 5 ps of the launch.
+set scan_inputs [get_pins -quiet */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 10 -repair_tns 100
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 4 -repair_tns 100
 mend_scan_end_hold 10
 detailed_placement
 check_placement -verbose

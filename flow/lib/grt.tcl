@@ -29,13 +29,18 @@ report_worst_slack -min -digits 1 >> $reports/before_repair.rpt
 # Routed wires came out slower than these estimates: the first full sign-off run found 35 pins
 # up to 27 ps over the 320 ps slew limit, on wide nets, and hold 1 ps short on three endpoints.
 # Slew is repaired here to a fifth under the limit and hold to 15 ps, so that detailed routing
-# keeps both inside.
-set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+# keeps both inside. Scan links keep the tree stage's own margin.
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK \
+    u_capture.*/CLK cap_head_*/CLK]]
 set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_clock_uncertainty -setup $loop_pins
+set scan_inputs [get_pins -quiet */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 4 -repair_tns 100
 global_route -start_incremental
 pad_sched_window
 detailed_placement

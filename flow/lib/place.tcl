@@ -66,9 +66,11 @@ estimate_parasitics -placement
 
 # grant loop margin
 # The change order adds logic inside sched's one-cycle grant loop, so the registers that end the
-# loop (sched's own and the SRAM wrappers') are repaired against 80 ps more setup uncertainty.
+# loop (sched's own, the SRAM wrappers', the capture unit's and the top-level capture-head registers)
+# are repaired against 80 ps more setup uncertainty.
 # The extra is taken off again before the reports.
-set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK]]
+set loop_pins [get_pins -quiet [list $::env(SCHED_INSTANCE).*/CLK cap?.*/CLK fe?.*/CLK ie?.*/CLK est?.*/CLK ref_ram.*/CLK \
+    u_capture.*/CLK cap_head_*/CLK]]
 set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
 
 # setup repair

@@ -31,7 +31,8 @@ if [ ${#rtl[@]} -eq 0 ]; then
 fi
 
 models=("$root/rtl/models/fakeram7_128x64.sv" "$root/rtl/models/fakeram7_256x32.sv"
-        "$here/ICGx2_ASAP7_75t_L.sv" "$here/INVx2_ASAP7_75t_L.sv" "$here/AO22x2_ASAP7_75t_L.sv")
+        "$here/ICGx2_ASAP7_75t_L.sv" "$here/INVx2_ASAP7_75t_L.sv" "$here/AO22x2_ASAP7_75t_L.sv"
+        "$here/BUFx2_ASAP7_75t_L.sv")
 
 if ! iverilog -g2012 ${ICARUS_FLAGS:-} -s fourstate_tb -o "$work/fourstate.vvp" "${models[@]}" "${rtl[@]}" "$here/fourstate_tb.sv" \
      > "$work/compile.log" 2>&1; then

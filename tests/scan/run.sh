@@ -50,11 +50,16 @@ fi
 read capture_chain capture_position < "$work/capture.txt"
 
 # clock gates
-# Every ICG cell in the netlist is watched, copies made by the layout included. Each of the seven
-# gates of the RTL must be there, under its own name or as the start of a copy's name.
+# Every ICG cell in the netlist is watched, copies made by the layout included. Each of the 20
+# gates of the RTL (seven register gates and one at each SRAM macro) must be there, under its own
+# name or as the start of a copy's name.
 awk '$1 ~ /^ICG/ { print $2 }' "$netlist" > "$work/gates.txt"
 for gate in u_fwd.u_clock_gate.u_cell u_inv.u_clock_gate.u_cell u_est.u_lane_gate.u_cell u_est.u_hold_gate.u_cell \
-            u_eq.u_clock_gate.u_cell u_egress.u_data_gate.u_cell u_egress.u_hold_gate.u_cell; do
+            u_eq.u_clock_gate.u_cell u_egress.u_data_gate.u_cell u_egress.u_hold_gate.u_cell \
+            cap0.u_macro_gate.u_cell cap1.u_macro_gate.u_cell fe0.u_macro_gate.u_cell fe1.u_macro_gate.u_cell \
+            fe2.u_macro_gate.u_cell fe3.u_macro_gate.u_cell ie0.u_macro_gate.u_cell ie1.u_macro_gate.u_cell \
+            ie2.u_macro_gate.u_cell ie3.u_macro_gate.u_cell est0.u_macro_gate.u_cell est1.u_macro_gate.u_cell \
+            ref_ram.u_macro_gate.u_cell; do
   awk -v gate="$gate" '{ sub(/^\\/, "") } index($0, gate) == 1 { found = 1 } END { exit !found }' "$work/gates.txt" \
     || fail "no clock gate $gate in $netlist"
 done

@@ -1,0 +1,9 @@
+// Four-state model of the kit's buffer
+module BUFx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule
