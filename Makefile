@@ -185,6 +185,10 @@ recovery-report:
 	$(PYTHON_EXE) flow/report/recovery.py --build $(BUILD_DIR) --tables $(RECOVERY_TABLES) --signoff build/signoff/full \
 	  --limits signoff/albite_fde.limits.toml --eco-build $(ECO_BUILD) --eco-tables $(RECOVERY_TABLES)/eco_revision \
 	  --eco-signoff build/signoff/eco --output $(RECOVERY_REPORT)
+	for views in $(BUILD_DIR)/views $(ECO_BUILD)/views; do \
+	  VIEWS_DIR=$$views timeout 1800 sta -no_init -no_splash -exit flow/report/scan_links.tcl 2>&1 | grep -v Warning \
+	    | tee -a $(RECOVERY_REPORT) | grep -q "^links without buffers" || exit 1; \
+	done
 
 # The signoff runs end with PARTIAL (exit 0) or FAIL (exit 1), so a miss stops the target.
 # The checks on the RTL and the flow through placement share nothing, so they run side by side,

@@ -70,7 +70,7 @@ set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 10 -repair_tns 100
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin 4 -repair_tns 100
-mend_scan_end_hold 10
+mend_scan_end_hold 4
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -275,14 +275,18 @@ proc sweep_freed_buffers {nets} {
 
 # Hold on the new links
 # Hold repair can leave a relinked SI pin short (RSZ-0064), so each such pin gets delay buffers in
-# front of it, one at a time, until it has the margin.
+# front of it, one at a time, until it has the margin. The buffers are named here, because
+# insert_buffer without names crashed in the tree stage (signal 11 in makeNewInstName).
 proc mend_scan_end_hold {margin} {
+    set count 0
     foreach pin_name [lsort -unique $::scan_end_pins] {
         set added 0
         while {[get_property [get_pins $pin_name] slack_min] < $margin && $added < 8} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+                -buffer_name scan_end_hold_$count -net_name scan_end_hold_net_$count
             estimate_parasitics -placement
             incr added
+            incr count
         }
         utl::info FLW 45 [format "%s: %d buffers added after repair, hold slack %.1f ps" \
             $pin_name $added [get_property [get_pins $pin_name] slack_min]]

@@ -1,0 +1,111 @@
+Power and area recovery
+=======================
+
+Release 1.0 closed timing with power and area to spare nowhere in particular, so before changing
+anything we measured where both go. The report generator is flow/report/recovery.tcl (one table
+set per stage database) with flow/report/recovery.py, run by ``make recovery-report``;
+runs/power_recovery/release_1_0.txt is its report on the release 1.0 build, and
+runs/power_recovery/scan_links_release_1_0.txt is flow/report/scan_links.tcl on that build's
+base views. Power is sign-off's own per-instance table at TT with the ``workload`` activity.
+
+What the report shows
+---------------------
+
+The 78.0 mW that sign-off counts besides the SRAMs' fixed 31 mW is not all standard-cell power.
+Half of it is the SRAMs' own Liberty power (report section 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (release 1.0 base)
+     - Cells
+     - Area µm²
+     - Power mW
+   * - SRAM macros, Liberty (37.1 internal, 1.7 leakage)
+     - 13
+     - 4,684.9
+     - 39.03
+   * - flops (11.8 of the 14.5 mW internal on the clock pins, fitted)
+     - 13,948
+     - 5,084.0
+     - 16.32
+   * - synthesis logic
+     - 89,292
+     - 10,140.7
+     - 11.90
+   * - clock tree buffers (leaves 4.87)
+     - 816
+     - 151.9
+     - 6.33
+   * - repair and port buffers (``place*`` 4,173 cells, 3.47 mW)
+     - 4,614
+     - 460.0
+     - 3.64
+   * - hold cells
+     - 5,642
+     - 411.3
+     - 0.80
+
+The lines that decided the changes below:
+
+- Section 5: "Every SRAM clock toggles at 2,121 M/s", and ``ce_in`` is high in 14.9% (``ref_ram``)
+  to 68.5% (``fe*``) of the cycles. The macro's Liberty charges 1.345 pJ on every clock edge with no
+  ``when``, so clocking each macro only in enabled cycles removes 19.7 of its 37.1 mW.
+- Section 5: 4,464 flops are ungated. The 1,246 with an enable load a new value in 3.1% of the
+  cycles, but 682 of them are in ``sched`` and the capture unit, which stay ungated for the change
+  order, and the 359 top-level ones include the capture-head registers and registers of ``sched``
+  named after top-level nets. All 359 draw 0.47 mW on their clock pins (fit). The 3,218 without an enable are
+  mostly the SRAM wrappers' request and read-data registers, which load a new value in 6 to 33% of
+  the cycles. No register gate was added, since the macro gates give many times more.
+- Section 4 and the scan-link report: 3,371 of 13,932 scan links have buffers in front of their SI
+  pin, yet the capture clock lies within 5 ps of the launch clock on 13,589 links. The links
+  without buffers read +15.2 ps of hold at their tenth percentile. The hold cells there came from
+  the hold margin (10 ps at the tree, 15 ps at global route), not from skew, so reordering the
+  chains by clock arrival would not remove them.
+- Section 3: timing-driven global placement kept 4,941 buffers from its first iteration, 4,173 of
+  them in the final database (402.6 µm², 3.47 mW).
+- Section 1: leakage is 1.83 mW in all, so a threshold-voltage or downsizing stage could recover
+  at most a fraction of a milliwatt. None was written.
+
+Changes
+-------
+
+- SRAM macro clock gates (RTL). Each SRAM wrapper gates its macro's clock with its registered
+  chip enable, through the ``clock_gate`` wrapper, with ``ce_q && !scan_en`` as the enable and
+  ``scan_en`` as the test enable. The enable is low in scan shift, so the shift check sees the
+  test enable alone run these 13 gates. No gate went into ``sched``, the capture unit or the
+  capture-head registers. The tree stage hangs each gate beside its macro's clock pin.
+- Scan links get their own hold margin. The tree and global-route stages repair hold first with
+  the SI pins left out, at the old margins, and then the SI pins alone to 4 ps.
+- The capture unit's registers and the top-level capture-head registers join the 80-ps setup
+  reserve of placement, the tree and global route.
+- The netlist patch no longer depends on how synthesis maps the grant terms. ``sched`` drives
+  ``p0f_grant`` from a kit buffer and keeps ``p0f_bank`` as a net, and the patch moves the
+  buffer's output to a new net and puts an AND gate of the raw grant and the free bank on the old
+  one (21 cells, one moved output pin, which the physical ECO script now supports). The ECO RTL
+  patch is the same change, rebased on the new lines.
+- eco/register_cones.py reads merged copies of a register (same D net and clock) and registers
+  with a tied D as one value, and draws its random words from a hash of their names, so that the
+  pairing no longer depends on the order of a set. With the first RTL change it had left 33
+  registers unpaired, and three runs of the same input gave two different results.
+
+Trials that failed
+------------------
+
+runs/power_recovery/trials.txt has the tool's lines.
+
+- Virtual timing-driven placement (``-keep_resize_below_overflow 0``). The repair after
+  placement then inserted 6,889 buffers instead of the 4,941 kept before, and the first setup
+  repair started from -1,920.9 ps on 14,706 endpoints, against -206.4 ps on 7,271. The run was
+  stopped and the setting dropped.
+- The first resynthesis with the SRAM gates broke the netlist patch: "compute_patch: 0 base nets
+  carry !(p0f_completion && fwd_completion_q), expected one". A second synthesis with the gate
+  logic as kit cells, meant to leave the rest of the mapping alone, merged three registers
+  differently (13,945 flops) and failed the same way. Both led to the grant buffer above.
+- The first tap of the SRAM gates, two trunk levels above the input registers' leaf as the
+  buffers had been, put 666 hold cells at the macro inputs in the tree stage, against 84. The tap
+  moved one level up.
+
+Trial of the first SRAM gate version, at global route (placement estimates of the release 1.0
+flow for comparison): hold cells 4,303 against 5,642, setup +8.4 ps against +9.0 ps, hold
++4.0 ps against +8.9 ps, design area 20,915 µm² against 21,054 µm².
