@@ -5,7 +5,9 @@ The plan was read against the statement of work before design work
 began, and every fault below was shown with a concrete case. R1 to R15
 came from that review. R16 to R20 were found in a second reading of the
 plan against its ordering and numeric rules, and their fixes are now in
-Microarchitecture. The covering tests are runs of the top-level
+Microarchitecture. E1 to E5 came from a reading of the change order and
+its scripts, and P1 to P5 from a reading of the power and area recovery
+plan of release 1.1. The covering tests are runs of the top-level
 testbench (``workload``, ``latency``, ``config``, ``reset``,
 ``framing``, ``numeric``, ``order`` and ``burst``, with cases generated
 by the reference model), the four-state simulation after reset, runs of
@@ -345,3 +347,65 @@ Specification now carries that figure as the planned size.
        runs from ``cap_head_valid[1]`` through the change's three gates
        to ``u_capture.g_queue[0].tail_data[35]``. Met, with the reserve
        spent as planned.
+   * - P1
+     - Recovery on the base can spend the slack that the change order's
+       worst path needs: it uses 74.5 of the 85.3 ps at
+       ``u_capture.g_queue[0].tail_data[35]``, and the 80-ps reserve
+       covers ``sched``, the wrappers and the macros only.
+     - serious
+     - The capture unit's registers and the top-level capture-head
+       registers join the reserve at placement, the tree and global
+       route. No swap stage was written, so the ECO's cone is untouched.
+       The base slack at the capture registers fed by the write grant
+       must stay at 80.3 ps or more, and the candidate base is accepted
+       only with its ECO trial.
+     - grant loop report on the routed base and the ECO database; the
+       ECO revision's sign-off run
+     - @P1@
+   * - P2
+     - New RTL clock gates in the capture unit or above
+       ``cap_head_valid`` break the ECO's leaf rule, any resynthesis
+       renumbers the cells of the netlist patch, a gate mutant shows at
+       no port, and a gate whose enable stays high in both chain states
+       is not seen to run in shift.
+     - serious
+     - The only new gates are the 13 SRAM macro gates, in the wrappers.
+       Their enable, ``ce_q && !scan_en``, is low in shift. The patch is
+       recomputed and proven after every synthesis, and ``sched`` drives
+       the pass-0 grant from a kit buffer so that the patch does not
+       depend on the mapping. The mutant margins were counted on the
+       candidate RTL first.
+     - ``make eco-patch`` (ABC cec); scan shift simulation on both
+       netlists; mutant runs of both revisions
+     - @P2@
+   * - P3
+     - A 5% total-power target is out of reach from the non-RTL items.
+     - moderate
+     - The target is 3% of the 78-mW share besides the SRAMs' fixed
+       figures, measured by group first. The measurement shows that
+       39.0 mW of that share is the SRAMs' own Liberty power, charged on
+       every clock edge.
+     - ``make recovery-report`` on release 1.0 and on the new build
+     - @P3@
+   * - P4
+     - Halving all hold cells by chain order is out of reach: at least
+       2,412 of 5,642 are off scan links, and half come at global route.
+     - moderate
+     - The target is on scan-link hold cells. The scan-link report shows
+       the capture clock within 5 ps of the launch on 13,589 of 13,932
+       links, so the chains keep their order and the scan links get a
+       hold margin of their own at both stages.
+     - flow/report/scan_links.tcl and ``make recovery-report`` on both
+       builds
+     - @P4@
+   * - P5
+     - A case for ECO mutant 4 cannot be added under the lock.
+     - moderate
+     - A reaching stimulus is searched for and, if found, described for
+       the next change to the locked cases.
+     - model/mutant_search.py
+     - found: 5,772 stimuli over 56 million cycles, 28 of them reach the
+       ports. The mutant clears the other slot's pass count when inverse
+       pass 0 starts, and shows when that start falls in the one cycle
+       where egress refuses the first pass-2 read of the block before.
+       The plan extends the ``pairs`` case (README, Open).

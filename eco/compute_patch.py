@@ -399,11 +399,18 @@ def main():
             entry["routed_master"] = SCAN_FLOP
             entry["pins"]["CLK"]["leaf_of"] = base.registers[register(CAP_HEAD_VALID[bank_of[name]])]
         entries.append(entry)
+    # Repair may remove the grant buffer, whose input then drives its loads. The physical ECO
+    # moves the input's driver instead, which gates the same net.
+    moves = [{"instance": cell, "pin": pin, "from": connection(original[(cell, pin)]), "to": {"new": net}} for cell, pin, net in reconnect]
+    buffered = base.cells[GRANT_BUFFER][1]["A"][0]
+    for move in moves:
+        if move["instance"] == GRANT_BUFFER:
+            move["unbuffered"] = {"instance": base.driver[buffered][0], "pin": base.driver[buffered][1], "from": connection(buffered)}
     patch = {
         "base_sha256": sha256(options.base),
         "eco_sha256": sha256(options.eco),
         "cells": entries,
-        "reconnect": [{"instance": cell, "pin": pin, "from": connection(original[(cell, pin)]), "to": {"new": net}} for cell, pin, net in reconnect],
+        "reconnect": moves,
     }
     patch_path = os.path.join(options.out, "netlist_patch.json")
     with open(patch_path, "w") as out:

@@ -446,6 +446,17 @@
    },
    "to": {
     "new": "u_sched.p0f_grant_buffered"
+   },
+   "unbuffered": {
+    "instance": "_166835_",
+    "pin": "Y",
+    "from": {
+     "driver": [
+      "_166835_",
+      "Y"
+     ],
+     "net": "u_sched.p0f_grant_raw"
+    }
    }
   }
  ]

@@ -40,6 +40,25 @@ proc find_iterm {inst pin} {
     return $iterm
 }
 
+# moves of buffers that repair has removed
+# A buffer of the netlist that the flow's repair removed hands its move to the driver of its
+# input, and a new pin that names the buffer's output takes that driver's net instead.
+set removed_buffers [dict create]
+set moves_in_database {}
+foreach entry $patch_moves {
+    set name [dict get $entry instance]
+    if {[[ord::get_db_block] findInst [db_name $name]] eq "NULL" && [dict exists $entry unbuffered]} {
+        set unbuffered [dict get $entry unbuffered]
+        dict set removed_buffers $name [dict get $unbuffered from]
+        dict set unbuffered to [dict get $entry to]
+        lappend moves_in_database $unbuffered
+        utl::info FLW 66 "$name is not in the database, so [dict get $unbuffered instance]/[dict get $unbuffered pin] moves in its place"
+    } else {
+        lappend moves_in_database $entry
+    }
+}
+set patch_moves $moves_in_database
+
 # Every pin that changes goes through here, so the nets of the round are exactly these.
 set ::changed_nets [dict create]
 proc rewire {iterm net} {
@@ -181,6 +200,9 @@ foreach entry $patch_cells {
     }
     dict for {pin connection} [dict get $entry pins] {
         set iterm [find_iterm $inst $pin]
+        if {[dict exists $connection driver] && [dict exists $removed_buffers [lindex [dict get $connection driver] 0]]} {
+            set connection [dict get $removed_buffers [lindex [dict get $connection driver] 0]]
+        }
         if {[dict exists $connection new]} {
             rewire $iterm [dict get $new_nets [dict get $connection new]]
         } elseif {[dict exists $connection driver] && [$iterm isOutputSignal]} {
@@ -208,9 +230,15 @@ foreach entry $patch_moves {
     lassign [dict get $from driver] driver_name driver_pin
     driver_net $from
 
-    lassign [scan_trace [$iterm getNet]] kind source inversions
-    if {$kind ne "pin" || [$source getInst] ne [find_inst $driver_name] || [[$source getMTerm] getName] ne $driver_pin || $inversions} {
-        error "[dict get $entry instance]/[dict get $entry pin] is not driven by $driver_name/$driver_pin"
+    if {[$iterm isOutputSignal]} {
+        if {$inst ne [find_inst $driver_name] || [dict get $entry pin] ne $driver_pin} {
+            error "[dict get $entry instance]/[dict get $entry pin] is not the driver $driver_name/$driver_pin"
+        }
+    } else {
+        lassign [scan_trace [$iterm getNet]] kind source inversions
+        if {$kind ne "pin" || [$source getInst] ne [find_inst $driver_name] || [[$source getMTerm] getName] ne $driver_pin || $inversions} {
+            error "[dict get $entry instance]/[dict get $entry pin] is not driven by $driver_name/$driver_pin"
+        }
     }
     set old [[$iterm getNet] getName]
     rewire $iterm [dict get $new_nets [dict get $entry to new]]
