@@ -60,7 +60,7 @@ cts: scan
 	$(call stage,cts,$(BUILD_DIR)/scan/scan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/cts.tcl $(LIB)/scan_stitch.tcl $(LIB)/scan_ends.tcl flow/$(DESIGN)/clock.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/cts.tcl)
 
 grt: cts
-	$(call stage,grt,$(BUILD_DIR)/cts/cts.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/grt.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/grt.tcl)
+	$(call stage,grt,$(BUILD_DIR)/cts/cts.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/grt.tcl $(LIB)/scan_stitch.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/grt.tcl)
 
 route: grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)

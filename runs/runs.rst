@@ -184,3 +184,21 @@ Runs
      - 0
      - 23 cells added, 103 nets rerouted, 16,254 um2 of cells
      - Release 1.0 build
+   * - virtual timing-driven placement (``-keep_resize_below_overflow 0``), trial
+     - placement, stopped
+     - -1,920.9 ps at the first repair (estimate)
+     - -37,449 ps
+     - n/a
+     - n/a
+     - n/a
+     - 6,889 buffers after placement against 4,941 kept before
+     - Power and area recovery
+   * - SRAM macro gates, first tap, scan-link hold margin, trial
+     - global route
+     - +8.4 ps (SS, estimate)
+     - 0
+     - +4.0 ps (FF, estimate)
+     - 0
+     - n/a
+     - 4,303 hold cells (5,642 in release 1.0), 666 at SRAM inputs after the tree
+     - Power and area recovery

@@ -64,13 +64,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 # Scan links (QN to the next SI, a few microns of wire) are repaired to a margin of their own. At
 # the 10 ps of the other endpoints, a third of them took a hold buffer although their own hold
-# slack at sign-off was 15 ps with a capture clock within 5 ps of the launch.
-set scan_inputs [get_pins -quiet */SI]
+# slack at sign-off was 15 ps with a capture clock within 5 ps of the launch. The chain heads,
+# fed from the scan_in pins across the south rows, keep the common margin: at 4 ps, one of them
+# missed hold by 13.4 ps after routing.
+set scan_inputs [scan_link_pins]
 set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 10 -repair_tns 100
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin 4 -repair_tns 100
-mend_scan_end_hold 4
+mend_scan_end_hold 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Global routing stage: congestion, repair on routed-wire estimates, antennas
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/scan_stitch.tcl
 
 load_stage_corners cts
 set ::clock_tree_built 1
@@ -36,7 +37,7 @@ set_clock_uncertainty -setup [expr {28 + 80}] $loop_pins
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_clock_uncertainty -setup $loop_pins
-set scan_inputs [get_pins -quiet */SI]
+set scan_inputs [scan_link_pins]
 set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
 unset_path_exceptions -hold -to $scan_inputs

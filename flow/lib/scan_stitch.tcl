@@ -343,3 +343,18 @@ proc check_scan_chains {chain_count} {
     }
     return $lengths
 }
+
+# SI pins fed from another flop's QN, without the chain heads that a scan_in port feeds
+proc scan_link_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [scan_trace [[$inst findITerm SI] getNet]] kind source inversions
+        if {$kind eq "pin"} {
+            lappend pins [sta::find_pin "[$inst getName]/SI"]
+        }
+    }
+    return $pins
+}
