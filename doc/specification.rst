@@ -527,16 +527,17 @@ Clocking
 One tree is built from the clock mux output at the south centre, with
 BUFx4 to BUFx12 buffers, clusters of up to 24 sinks within 40 µm, and
 its wire estimated on M5. The root nets get the tool's non-default rule
-(double spacing). The SRAM clock pins are tapped about 30 ps ahead of the
-wrapper registers. That adds 30 ps to the SRAM input hold margin and to
-the read paths, and costs the short input paths 30 ps of setup, which
-they have to spare. Clock gates stand at the root of their unit's
+(double spacing). The SRAM clocks are tapped ahead of the wrapper
+registers (about 30 ps with the buffers of release 1.0; the macro clock
+gates of release 1.1 tap one trunk level higher to keep that lead). The
+lead adds to the SRAM input hold margin and to the read paths, and costs
+the short input paths as much setup, which they have to spare. Clock gates stand at the root of their unit's
 datapath subtree, and the control flops of every unit hang on the
 ungated clock.
 
 The SRAM clock gates are taken off the net before the tree is built.
 Each is then placed beside its macro's clock pin and fed from the trunk
-net two levels above the leaf buffer of the registers that drive the
+net three levels above the leaf buffer of the registers that drive the
 macro's inputs. Only leaves that reach the clock mux without a register
 clock gate are used, so a macro's clock follows its own chip enable and
 not its unit's datapath gate. The macro's clock pin is 25 fF, and in the first

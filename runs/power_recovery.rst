@@ -109,3 +109,53 @@ runs/power_recovery/trials.txt has the tool's lines.
 Trial of the first SRAM gate version, at global route (placement estimates of the release 1.0
 flow for comparison): hold cells 4,303 against 5,642, setup +8.4 ps against +9.0 ps, hold
 +4.0 ps against +8.9 ps, design area 20,915 µm² against 21,054 µm².
+
+Candidate build
+---------------
+
+A clean checkout of ``bbd9804`` with an empty build folder ran ``THREADS=8 make signoff
+SIGNOFF_FLAGS=--record``. It stopped in the tree stage with signal 11 in ``makeNewInstName``:
+the chain-end hold mend (``mend_scan_end_hold``) now found a relinked SI pin under its margin,
+which it never had before, and ``insert_buffer`` without names crashed. The buffers are named
+now. A clean checkout of ``6c2202a`` then ran ``make signoff`` on the same build folder, whose
+stages through scan had the same inputs and were kept.
+
+At global route the grant buffer was gone: repair had removed it, and its input net
+``u_sched.p0f_grant_raw`` fed the loads. The patch now also names the driver of the buffer's
+input, and the physical ECO moves that driver's output when the buffer is missing. The checkout was
+moved to ``e1e639a`` for this while the base routed; no base stage input changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (estimates of the flow, release 1.0 / candidate)
+     - Release 1.0
+     - Candidate
+   * - hold cells after the tree, at SRAM inputs
+     - 3,026, 84
+     - 2,332, 71
+   * - hold cells after global route
+     - 5,642
+     - 3,076
+   * - cell area after global route, without macros, taps and fill
+     - 16,249.9 µm²
+     - 15,997.4 µm² (-1.6%)
+   * - setup / hold after global route
+     - +9.0 / +8.9 ps
+     - +5.8 / +4.0 ps
+   * - setup / hold after routing and the timing ECO
+     - +18.2 / +3.8 ps
+     - +30.4 / -13.4 ps
+
+The ECO revision's netlist patch was computed and proven in that checkout (ABC cec: "Networks are
+equivalent", the ungated and the wrong-bank patches refuted), and the physical ECO placed its 21
+cells and 4 scan hold buffers on the routed base, moving ``_166835_/Y`` in place of the removed
+buffer (FLW-0066).
+
+The routed base missed hold by 13.4 ps at FF on one path, from ``scan_in[10]`` to the chain head
+``fe1.rdata[34]``. The SI margin of 4 ps had been given to every SI pin, the 16 chain heads too,
+and their paths run from the south pins across the rows, where the estimates before routing are
+the least exact; release 1.0 repaired them to 10 and 15 ps and its timing ECO only swaps flavors.
+The run was stopped in the ECO's routing session. The chain heads now keep the common margins, and
+only the 13,932 links from a QN take the 4 ps. A clean checkout of ``acc3a7f`` restarted
+``make signoff`` on the same build folder from the scan stage.
