@@ -159,3 +159,24 @@ the least exact; release 1.0 repaired them to 10 and 15 ps and its timing ECO on
 The run was stopped in the ECO's routing session. The chain heads now keep the common margins, and
 only the 13,932 links from a QN take the 4 ps. A clean checkout of ``acc3a7f`` restarted
 ``make signoff`` on the same build folder from the scan stage.
+
+In the run from ``acc3a7f``, the tree stage added 2,337 hold cells (71 at SRAM inputs) and global
+route 747, 3,084 in all. Detailed routing ended with 0 violations, and after the timing ECO the
+flow's own timing read +25.1 ps of setup and +3.2 ps of hold (release 1.0: +18.2 and +3.8 ps),
+with no slew or capacitance violation. The views, the ECO revision's layout, the sign-off runs and
+the project's checks had not run when this record was written, so the power, area, hold-cell and
+slack figures of release 1.1 are not yet measured by sign-off, and neither revision of it is
+signed off.
+
+Not done yet
+------------
+
+- ``make signoff`` to its end, with ``--record``, and ``signoff run --release`` on both
+  revisions, for release 1.1.
+- The recovery report, the scan-link report and the grant-loop report on the release 1.1 build,
+  and the before-and-after table of the targets from them.
+- The integration notes' boundary, Liberty, power and scan figures on the release 1.1 views
+  (flow/report/boundary.tcl writes the boundary rows).
+- A design change for the 2% area target, which the trials miss (-1.6% at global route). The rest
+  of the flow's additions are the placement buffers (4,173 cells, 402.6 µm² in release 1.0) and
+  the hold cells off the scan links.
