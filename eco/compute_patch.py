@@ -337,24 +337,40 @@ def main():
     head_inverted = [inverted(name) for name in CAP_HEAD_VALID]
     wait_inverted = lambda bank_index, bit: f"{CAPTURE_WAIT}_n[{bank_index}][{bit}]"
     raw = "u_sched.p0f_grant_buffered"
-    bank_inverted = "u_sched.p0f_bank_n"
 
     def gate(master, output, **inputs):
         return (output + "$eco", master + CELL, dict(inputs, Y=output))
 
-    def patch_cells(urgent_bank):
+    # Both polarities of the bank select the urgent head. The base drives p0f_bank from an
+    # inverter of the bank register's QN, whose output is loaded by eight cells and came 150 ps
+    # after the QN on the first routed 1.1 base. The patch therefore takes the QN net itself as the
+    # inverted bank and drives its own bank from it. If synthesis drives p0f_bank otherwise, the
+    # patch inverts p0f_bank.
+    bank_cell = base.driver[bank][0]
+    bank_kind, bank_pins = base.cells[bank_cell]
+    if bank_kind.startswith("INV"):
+        bank_inverted = bank_pins["A"][0]
+        bank_true = "u_sched.p0f_bank_fast"
+        select_cells = [gate("INVx2", bank_true, A=bank_inverted)]
+    else:
+        bank_inverted = "u_sched.p0f_bank_n"
+        bank_true = bank
+        select_cells = [gate("INVx1", bank_inverted, A=bank)]
+
+    def patch_cells(select_bank0, select_bank1):
         cells = []
         for bank_index in range(2):
             for bit in range(2):
                 cells.append((eco_flops[f"{CAPTURE_WAIT}[{bank_index}][{bit}]"], FLOP,
                               dict(CLK=clock, D=f"{CAPTURE_WAIT}_next[{bank_index}][{bit}]", QN=wait_inverted(bank_index, bit))))
 
-        # urgent head of the bank that pass 0 reads, and the gated grant
-        cells += [
-            gate("INVx1", bank_inverted, A=bank),
+        # urgent head of the bank that pass 0 reads, and the gated grant: the urgent heads come
+        # from registers, so the bank select is the late input, one AOI22 ahead of the grant gate
+        cells += select_cells + [
             gate("NOR2x1", "u_sched.capture_urgent[0]", A=head_inverted[0], B=wait_inverted(0, 1)),
-            gate("NOR3x1", "u_sched.capture_urgent_bank1", A=urgent_bank, B=head_inverted[1], C=wait_inverted(1, 1)),
-            gate("AOI21x1", "u_sched.capture_bank_free", A1=urgent_bank, A2="u_sched.capture_urgent[0]", B="u_sched.capture_urgent_bank1"),
+            gate("NOR2x1", "u_sched.capture_urgent[1]", A=head_inverted[1], B=wait_inverted(1, 1)),
+            gate("AOI22x1", "u_sched.capture_bank_free", A1=select_bank0, A2="u_sched.capture_urgent[0]",
+                 B1=select_bank1, B2="u_sched.capture_urgent[1]"),
             (GRANT_GATE, "AND2x2" + CELL, dict(A=raw, B="u_sched.capture_bank_free", Y=grant)),
         ]
 
@@ -366,7 +382,7 @@ def main():
             carry = f"u_sched.capture_wait_carry[{bank_index}]"
             low, high, head = wait_inverted(bank_index, 0), wait_inverted(bank_index, 1), head_inverted[bank_index]
             cells += [
-                gate("AND2x2", read, A=grant, B=bank if bank_index else bank_inverted),
+                gate("AND2x2", read, A=grant, B=bank_true if bank_index else bank_inverted),
                 gate("NOR2x1", write, A=head, B=read),
                 gate("OR2x2", clear, A=reset, B=write),
                 gate("NOR2x1", carry, A=head, B=low),
@@ -375,10 +391,10 @@ def main():
             ]
         return cells
 
-    # The bank's own inverse selects bank 1's urgent head, and bank 0's urgent head counts when
-    # the bank is 0. A patch with the two swapped must fail the proof.
-    cells = patch_cells(bank_inverted)
-    wrong_cells = patch_cells(bank)
+    # The inverted bank selects bank 0's urgent head and the bank selects bank 1's. A patch with
+    # the two swapped must fail the proof.
+    cells = patch_cells(bank_inverted, bank_true)
+    wrong_cells = patch_cells(bank_true, bank_inverted)
     reconnect = [(grant_driver[0], grant_driver[1], raw)]
     original = {(cell, pin): base.cells[cell][1][pin][0] for cell, pin, _ in reconnect}
 

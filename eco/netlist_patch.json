@@ -71,18 +71,18 @@
    "routed_master": "SDFHx1_ASAP7_75t_L"
   },
   {
-   "name": "u_sched.p0f_bank_n$eco",
-   "master": "INVx1_ASAP7_75t_L",
+   "name": "u_sched.p0f_bank_fast$eco",
+   "master": "INVx2_ASAP7_75t_L",
    "pins": {
     "A": {
      "driver": [
-      "_096089_",
-      "Y"
+      "u_sched.engine_tag[48]$_SDFFE_PN0P_",
+      "QN"
      ],
-     "net": "u_sched.p0f_bank"
+     "net": "_000938_"
     },
     "Y": {
-     "new": "u_sched.p0f_bank_n"
+     "new": "u_sched.p0f_bank_fast"
     }
    }
   },
@@ -106,39 +106,43 @@
    }
   },
   {
-   "name": "u_sched.capture_urgent_bank1$eco",
-   "master": "NOR3x1_ASAP7_75t_L",
+   "name": "u_sched.capture_urgent[1]$eco",
+   "master": "NOR2x1_ASAP7_75t_L",
    "pins": {
     "A": {
-     "new": "u_sched.p0f_bank_n"
-    },
-    "B": {
      "driver": [
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
      "net": "_010980_"
     },
-    "C": {
+    "B": {
      "new": "u_sched.capture_wait_n[1][1]"
     },
     "Y": {
-     "new": "u_sched.capture_urgent_bank1"
+     "new": "u_sched.capture_urgent[1]"
     }
    }
   },
   {
    "name": "u_sched.capture_bank_free$eco",
-   "master": "AOI21x1_ASAP7_75t_L",
+   "master": "AOI22x1_ASAP7_75t_L",
    "pins": {
     "A1": {
-     "new": "u_sched.p0f_bank_n"
+     "driver": [
+      "u_sched.engine_tag[48]$_SDFFE_PN0P_",
+      "QN"
+     ],
+     "net": "_000938_"
     },
     "A2": {
      "new": "u_sched.capture_urgent[0]"
     },
-    "B": {
-     "new": "u_sched.capture_urgent_bank1"
+    "B1": {
+     "new": "u_sched.p0f_bank_fast"
+    },
+    "B2": {
+     "new": "u_sched.capture_urgent[1]"
     },
     "Y": {
      "new": "u_sched.capture_bank_free"
@@ -176,7 +180,11 @@
      "net": "u_sched.engine_tag[61]"
     },
     "B": {
-     "new": "u_sched.p0f_bank_n"
+     "driver": [
+      "u_sched.engine_tag[48]$_SDFFE_PN0P_",
+      "QN"
+     ],
+     "net": "_000938_"
     },
     "Y": {
      "new": "u_sched.capture_read[0]"
@@ -308,11 +316,7 @@
      "net": "u_sched.engine_tag[61]"
     },
     "B": {
-     "driver": [
-      "_096089_",
-      "Y"
-     ],
-     "net": "u_sched.p0f_bank"
+     "new": "u_sched.p0f_bank_fast"
     },
     "Y": {
      "new": "u_sched.capture_read[1]"

@@ -9,6 +9,17 @@ read_slow_corner
 read_db $::build/eco/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# clock arrivals of the base at the slow corner, extracted, for the scan splices below
+read_spef $::build/eco/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set base_arrival [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set base_arrival $inst [scan_end_arrival $inst]
+    }
+}
 set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/albite_fde_eco"}]
 set out $eco_build/layout
 file mkdir $out
@@ -341,6 +352,7 @@ if {$moved || $added != [llength $patch_cells]} {
 # A new flop joins the leaf of the register that the patch names. The leaf must be on the
 # ungated branch of the named clock: buffers alone up to it, and only clock pins of registers on it.
 set leaves {}
+set new_arrival [dict create]
 foreach {iterm connection} $clock_pins {
     set leaf [[find_iterm [find_inst [dict get $connection leaf_of]] CLK] getNet]
     foreach load [$leaf getITerms] {
@@ -358,6 +370,7 @@ foreach {iterm connection} $clock_pins {
     }
     rewire $iterm $leaf
     set inst [$iterm getInst]
+    dict set new_arrival $inst [dict get $base_arrival [find_inst [dict get $connection leaf_of]]]
     set reach [um [distance [centre $inst] [centre [[$leaf getFirstOutput] getInst]]]]
     lappend leaves "[$inst getName] [$leaf getName] [format %.1f $reach]"
 }
@@ -387,9 +400,13 @@ foreach flop $flops {
 }
 
 # splices
-# Each short chain takes one new flop, after the chain flop nearest to it. Of every assignment of
-# flops to chains, the one with the least total distance is taken. The last flop of a chain is
-# no candidate, so that the ends stay port registers.
+# Each short chain takes one new flop, after the chain flop nearest to it whose clock comes no
+# more than splice_skew before the new flop's leaf. Of every assignment of flops to chains, the
+# one with the least total distance is taken. The last flop of a chain is no candidate, so that
+# the ends stay port registers. On the first 1.1 base the nearest flop of chain 12 was clocked
+# 29 ps before the new flop's leaf at FF (fe1.wdata[51], on a leaf of the forward unit's clock),
+# and the link into the new flop missed hold by 43 ps at SS.
+set splice_skew 5.0
 set longest [tcl::mathfunc::max {*}$lengths]
 set short_chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -406,11 +423,18 @@ foreach flop $flops {
         set members [scan_end_chain $chain]
         set best ""
         for {set index 0} {$index < [llength $members] - 1} {incr index} {
-            set gap [distance [centre $flop] [centre [lindex $members $index]]]
+            set candidate [lindex $members $index]
+            if {[dict get $base_arrival $candidate] < [dict get $new_arrival $flop] - $splice_skew} {
+                continue
+            }
+            set gap [distance [centre $flop] [centre $candidate]]
             if {$best eq "" || $gap < $best_gap} {
                 set best $index
                 set best_gap $gap
             }
+        }
+        if {$best eq ""} {
+            error "chain $chain has no flop clocked within $splice_skew ps of [$flop getName]'s leaf"
         }
         dict set nearest $flop $chain [list $best $best_gap]
     }
@@ -437,8 +461,9 @@ foreach flop $flops chain $best_order {
     rewire [find_iterm $flop SI] $link
     rewire [find_iterm $following SI] [[find_iterm $flop QN] getNet]
     dict set expected $chain [linsert [dict get $expected $chain] $index+1 [$flop getName]]
-    lappend splices [format "%d %d %s %s %s %.1f %.1f" $chain [expr {$index + 1}] [$flop getName] [$previous getName] \
-        [$following getName] [um [distance [centre $flop] [centre $previous]]] [um [distance [centre $flop] [centre $following]]]]
+    lappend splices [format "%d %d %s %s %s %.1f %.1f %+.1f" $chain [expr {$index + 1}] [$flop getName] [$previous getName] \
+        [$following getName] [um [distance [centre $flop] [centre $previous]]] [um [distance [centre $flop] [centre $following]]] \
+        [expr {[dict get $base_arrival $previous] - [dict get $new_arrival $flop]}]]
 }
 
 # hold buffers on the new scan links
@@ -565,7 +590,7 @@ puts $report "clock leaves (flop, leaf, um to its buffer)"
 foreach line $leaves {
     puts $report "  $line"
 }
-puts $report "scan splices (chain, position, flop, after, before, um to each)"
+puts $report "scan splices (chain, position, flop, after, before, um to each, clock arrival of the flop before it minus its leaf's, ps at SS)"
 foreach line $splices {
     puts $report "  $line"
 }
