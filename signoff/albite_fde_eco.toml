@@ -3,7 +3,13 @@ design = "designs/albite_fde_eco.json"
 patience = 4
 
 [files]
-synth = "build/albite_fde_eco/synth/synth.v"
+# The ECO revision's netlist is the base synthesis with the netlist patch (make eco-patch), which
+# ABC's cec proves equal to the ECO synthesis. The layout is the base layout with the same patch,
+# so the layout keeps the base's choice among equal registers, which the ECO synthesis need not
+# make alike: with the ECO synthesis named here, sign-off's equivalence found 32 registers without
+# a partner and logic reading another copy of a unit's reset register (ie2.reset_n in the base,
+# est0.reset_n in the ECO synthesis). Sign-off's rtl check compares this netlist with the ECO RTL.
+synth = "build/albite_fde_eco/netlist_patch/patched.v"
 odb = "build/albite_fde_eco/layout/final.odb"
 gds = "build/albite_fde_eco/layout/final.gds"
 
