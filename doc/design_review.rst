@@ -361,7 +361,13 @@ Specification now carries that figure as the planned size.
        only with its ECO trial.
      - grant loop report on the routed base and the ECO database; the
        ECO revision's sign-off run
-     - @P1@
+     - met (run record "Power and area recovery", Release build): the base
+       slack at the capture unit's registers fed by the grant is 105.9 ps
+       (at least 80.3 ps), at ``sched`` 117.1 ps and at the wrapper
+       registers 126.8 ps. The first ECO trial on the candidate missed
+       setup by 71.1 ps through the patch's bank select, not through the
+       base's slack; with the bank select rebuilt the ECO revision reads
+       +18.4 ps at sign-off and 117.1 ps at sched, 73.5 ps at the wrapper registers and 52.0 ps at the capture unit's registers in the grant loop report.
    * - P2
      - New RTL clock gates in the capture unit or above
        ``cap_head_valid`` break the ECO's leaf rule, any resynthesis
@@ -377,7 +383,12 @@ Specification now carries that figure as the planned size.
        candidate RTL first.
      - ``make eco-patch`` (ABC cec); scan shift simulation on both
        netlists; mutant runs of both revisions
-     - @P2@
+     - shown: the 13 gates are in the wrappers only, and the scan shift
+       simulation sees all 20 gates run on both netlists with their
+       enables low on every shift edge. The patch was recomputed and
+       proven after the resynthesis (ABC cec, the ungated and the
+       swapped-bank patches refuted). Mutants: base 93.3% and 90.0%,
+       ECO 90.0% and 90.0%, as in release 1.0.
    * - P3
      - A 5% total-power target is out of reach from the non-RTL items.
      - moderate
@@ -386,7 +397,10 @@ Specification now carries that figure as the planned size.
        39.0 mW of that share is the SRAMs' own Liberty power, charged on
        every clock edge.
      - ``make recovery-report`` on release 1.0 and on the new build
-     - @P3@
+     - measured: power besides the fixed 31 mW fell from 78.0 to 57.7 mW
+       in the base (-26.0%) and from 78.4 to 58.1 mW in the ECO revision;
+       19.7 mW of it is the SRAMs' Liberty clock power, which rests on
+       the fakeram model. The standard cells draw 38.4 mW against 39.0.
    * - P4
      - Halving all hold cells by chain order is out of reach: at least
        2,412 of 5,642 are off scan links, and half come at global route.
@@ -397,7 +411,9 @@ Specification now carries that figure as the planned size.
        hold margin of their own at both stages.
      - flow/report/scan_links.tcl and ``make recovery-report`` on both
        builds
-     - @P4@
+     - met: hold cells on scan links in the final database fell from 2,610
+       to 254 in the base (2,614 to 258 in the ECO revision), and all
+       hold cells from 5,642 to 3,085 (5,646 to 3,089).
    * - P5
      - A case for ECO mutant 4 cannot be added under the lock.
      - moderate

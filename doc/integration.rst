@@ -8,11 +8,12 @@ which faces the receive spine. Clock, reset and scan pins are on the
 south edge, and the supply is on M9 straps. Signals are routed on M2 to
 M7 inside the block, and M8 and M9 carry its power grid.
 
-Unless a figure names another run, it comes from the frozen outline
-pass (run record "Frozen outline pass"). That run rebuilt the block from
-a clean checkout and ended with SIGNOFF PASS. Its routed
-database after the timing ECO is ``build/albite_fde/eco/final.odb``, and
-every view on this page is written from it.
+Unless a figure names another run, it comes from the release 1.1 build
+(run record "Power and area recovery", section Release build), which
+built both revisions and ended with SIGNOFF PASS for both. Its routed
+base database after the timing ECO is ``build/albite_fde/eco/final.odb``,
+and the base's views on this page are written from it; the ECO
+revision's are written from ``build/albite_fde_eco/layout/final.odb``.
 
 Pins
 ----
@@ -70,8 +71,7 @@ centre and chains 8 to 15 east of it, all west of the SRAM strip.
 
 The floorplan check holds the placed and routed block to this order and
 these edges (``west_pins``, ``south_pins``, ``clock_pin`` and
-``frozen_pins``), and these items pass on the frozen outline pass
-database. The ports themselves, their
+``frozen_pins``), and these items pass on the release 1.1 database. The ports themselves, their
 behaviour and the beat format are in Interface.
 
 Clocks and modes
@@ -156,7 +156,8 @@ held at 0 by case analysis, so their delays do not matter there. The
 constraints find the flop whose clock arrives
 nearest that mean and name its clock pin as the delay's reference pin.
 In the hand-off SDC that is
-``u_fwd.unit_b[3][31]$_DFFE_PP_/CLK`` for both modes. The chip should
+``u_fwd.c_in[53]$_DFF_P_/CLK`` in the base revision and
+``est0.wdata[21]$_DFF_P_/CLK`` in the ECO revision, for both modes. The chip should
 therefore balance its tree so that the block's flops and the front end's
 and demapper's flops see the same edge. The front end then has 380 ps
 from that edge to valid data at the west pins, and the demapper gets
@@ -170,27 +171,34 @@ from that edge to valid data at the west pins, and the demapper gets
      - SS
      - FF
    * - mean arrival at the 13,948 flops after the ``clk`` pin
-     - 367.6 ps
-     - 217.1 ps
+     - 409.1 ps (ECO 409.3 ps)
+     - 242.0 ps (ECO 242.1 ps)
    * - arrival at the reference pin, midway between early and late
-     - 367.6 ps
-     - 217.2 ps
+     - 409.1 ps (ECO 409.3 ps)
+     - 242.8 ps (ECO 241.6 ps)
    * - Liberty ``min_clock_tree_path``, rise / fall
-     - 337.9 / 352.3 ps
-     - 197.3 / 202.7 ps
+     - 366.1 / 385.5 ps (ECO 366.3 / 385.7 ps)
+     - 213.5 / 216.6 ps (ECO 213.6 / 216.8 ps)
    * - Liberty ``max_clock_tree_path``, rise / fall
-     - 453.7 / 483.2 ps
-     - 286.8 / 307.4 ps
+     - 450.0 / 482.9 ps (ECO 450.2 / 483.1 ps)
+     - 271.7 / 285.0 ps (ECO 271.9 / 285.2 ps)
    * - Liberty ``clk`` to ``m_axis_tdata[0]``, rise at 1.44 fF
-     - 512.8 ps
-     - 286.8 ps
+     - 602.8 ps (ECO 603.0 ps)
+     - 342.9 ps (ECO 343.0 ps)
 
-The first two rows were measured in OpenSTA on the hand-off netlist,
-SPEF and SDC, and the Liberty rows are read from the hand-off Liberty
-files. The reference pin was chosen with the slow corner loaded, and at
-FF it lies less than 0.1 ps from that corner's mean. The flops on port
-paths lie within 28.1 ps of the mean at SS, against the specification's
-window of 5% of the period (47.2 ps).
+flow/report/boundary.tcl measured the first two rows in OpenSTA on the
+hand-off netlist, SPEF and SDC of each revision and corner, and read the
+Liberty rows from the hand-off Liberty files. The reference pin was
+chosen with the slow corner loaded, and at FF it lies 0.8 ps from that
+corner's mean in the base. Sign-off's port skew, the spread of the
+clock at the flops on port paths, is 36.5 ps at SS in the base, against
+the specification's window of 5% of the period (47.2 ps).
+
+The clock arrives 41.5 ps later at the flops than in the frozen outline
+pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 90.0 ps
+longer (512.8 ps). Release 1.1's tree was built anew, with a clock gate
+in front of each SRAM macro; which part of the tree adds the delay was
+not analysed. The chip's tree must allow for the later arrival.
 
 Reset
 -----
@@ -216,8 +224,9 @@ Every flop (13,948 of them) is a scan flop on one of 16 chains, and the
 SRAMs are not scanned. The chains are stitched by location after
 placement, so the RTL ties ``scan_out`` low and the chains exist only in
 the layout netlist. The lengths below come from the chain file of the
-frozen outline pass (``build/albite_fde/cts/chains.txt``), and the scan
-shift simulation passed on all 16 chains of its final netlist.
+release 1.1 build (``build/albite_fde/cts/chains.txt``), and the scan
+shift simulation passed on all 16 chains of its final netlist and on the
+ECO revision's, with its own chain file.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +305,12 @@ The kit's scan flop (SDFH) has only an inverted output, so a chain
 inverts at every flop. A bit shifted into a chain of L flops appears at
 its ``scan_out`` after L edges, unchanged when L is even (chains 0 to
 11) and inverted when L is odd (chains 12 to 15). Pattern generation
-must take that parity into account for every position. The first stage
-of the reset register is position 214 of chain 7, so a capture cycle
-also tests ``rst_n``.
+must take that parity into account for every position. In the ECO
+revision every chain has 872 flops, so none inverts end to end. The
+first stage of the reset register (``cap0.rst_sync_n``, the name that
+synthesis kept for it) is the first flop of chain 8, right after
+``scan_in[8]``, in both revisions, so a capture cycle also tests
+``rst_n``.
 
 Power
 -----
@@ -318,19 +330,21 @@ grid must join every strap.
      - Static drop (limit 2%)
      - Fed over
    * - VDD
-     - 109.2 mW, about 156 mA at 0.7 V
-     - 1.66%, about 11.6 mV
+     - 88.7 mW (ECO 89.1 mW), about 127 mA at 0.7 V
+     - 1.37%, 9.6 mV (ECO 1.36%, 9.6 mV)
      - its 8 M9 straps
    * - VSS
      - the same current returns
-     - 1.43%, about 10.0 mV
+     - 1.19%, 8.3 mV (ECO 1.18%, 8.3 mV)
      - its 8 M9 straps
 
-Power is that of the sign-off run of the frozen outline pass, at the
+Power is that of the sign-off runs of the release 1.1 build, at the
 typical corner (TT, 0.7 V, 25 °C) with the activity of the testbench's
 ``workload`` run on the final netlist at 943 ps. It includes the
 specification's analysis figures for the SRAMs, 2.5 mW for each of the
-twelve 128x64 macros and 1 mW for the 256x32 macro (31 mW in all). The
+twelve 128x64 macros and 1 mW for the 256x32 macro (31 mW in all), and
+the macros' own Liberty power on top (19.3 mW in the base). Both drops
+lie at ``fe1.u_macro``. The
 drop was computed with ideal supplies on all eight straps of each rail,
 so whatever the chip's grid drops on the way to the straps comes on top
 of these figures and must fit in the chip's own share of the drop.
@@ -342,8 +356,8 @@ The fakeram7 macros have a typical timing view only. The constraints
 derate them by 10%, early and late (``set_timing_derate -early 0.90``
 and ``-late 1.10`` on ``*/fakeram7_*`` in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``), twice the 5% that every other cell gets.
-The block's internal slack (+21.1 ps setup at SS, +3.0 ps hold at FF),
-the power and the IR drop rest on that model or on the fixed SRAM power
+The block's internal slack (base +25.1 ps setup at SS and +3.2 ps hold
+at FF, ECO revision +18.4 and +3.2 ps), the power and the IR drop rest on that model or on the fixed SRAM power
 figures, so they are estimates. No port path passes through an SRAM,
 because every stream bit is registered at the edge. The boundary arcs
 of the Liberty views therefore do not depend on the SRAM model, except
@@ -384,8 +398,8 @@ from the routed database after the timing ECO, and the ECO revision's into
 Each Liberty view is written in a session that has only its own corner
 loaded. With both corners loaded, the fast view would take the slow
 clock-to-output, which hides hold misses at the chip. In the views of
-the frozen outline pass, ``clk`` to ``m_axis_tdata[0]`` reads 512.8 ps
-in the slow view and 286.8 ps in the fast one.
+the release 1.1 build, ``clk`` to ``m_axis_tdata[0]`` reads 602.8 ps in
+the base's slow view and 342.9 ps in its fast one.
 
 The Liberty views are written from the functional constraints with
 ``set_driving_cell`` removed. ``write_timing_model`` counts the driving
@@ -406,8 +420,9 @@ sessions with only the kit's Liberty, the hand-off netlist and the SPEF.
 ``report_checks`` worked at both corners. Every one of the 171 data and
 scan ports had a timed path at both max and min, and ``check_setup``
 listed only the clock pin of the other mode (``scan_clk`` in ``func``,
-``clk`` in ``shift``) without an input delay. The worst setup and hold
-slack equal those of sign-off (+21.1 ps and +3.0 ps).
+``clk`` in ``shift``) without an input delay. ``make check-views`` repeats
+this on both revisions' views; the table gives its worst slacks, which
+equal those of sign-off (base +25.1 ps and +3.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -416,17 +431,23 @@ slack equal those of sign-off (+21.1 ps and +3.0 ps).
    * - Fresh session on the hand-off views
      - SS
      - FF
-   * - ``func``, setup / hold
-     - +21.07 / +18.15 ps
-     - +339.91 / +3.01 ps
-   * - ``shift``, setup / hold
-     - +5,264.07 / +17.58 ps
-     - +5,475.41 / +3.01 ps
+   * - base ``func``, setup / hold
+     - +25.06 / +15.41 ps
+     - +316.06 / +3.16 ps
+   * - base ``shift``, setup / hold
+     - +5,265.73 / +14.85 ps
+     - +5,484.62 / +3.16 ps
+   * - ECO ``func``, setup / hold
+     - +18.36 / +16.22 ps
+     - +314.22 / +3.16 ps
+   * - ECO ``shift``, setup / hold
+     - +5,266.44 / +15.66 ps
+     - +5,486.41 / +3.16 ps
 
 The netlists keep the fill, decap and tap cells. They have no Liberty, so
 a timer reads them as black boxes (22 cell types), which changes no
-path. The ``area`` of the Liberty views is that of the cells and macros
-(20,809 µm²), so the footprint (38,583 µm²) must be taken from the LEF.
+path. The ``area`` of the base's Liberty views is 20,475.7 µm², not the
+footprint (38,583 µm²), which must be taken from the LEF.
 
 Revisions
 ---------
@@ -459,10 +480,13 @@ Two revisions are handed over, built by the same ``make`` from one checkout.
      - Interface
      - Interface, with the rule and the input rule of its Change order section
 
-The ECO revision is the base database with 23 cells added: the change order's 19 (four of them
-the wait-count flops, on the existing clock leaf ``clknet_leaf_88_cap0.clk_regs``) and one
-hold buffer on each new scan link. Pins, outline, macros, clock tree and power grid are those
-of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them to it.
+The ECO revision is the base database with 25 cells added and one output pin moved: the change
+order's 21 (four of them the wait-count flops, on the existing clock leaves
+``clknet_leaf_89_cap0.clk_regs`` and ``clknet_leaf_90_cap0.clk_regs`` of the capture heads), one
+hold buffer on the link after each new scan flop, and the output of ``_166835_``, the driver of
+the pass-0 grant, moved to the grant gate's input. Pins, outline, macros, clock tree and power grid
+are those of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them
+to it.
 The views of both revisions carry the same file names (the top module is ``albite_fde`` in
 both), so the chip takes one set or the other, never both.
 
@@ -482,13 +506,7 @@ Open
   obstruction covers the signal pins at the edges and the M9 supply
   straps. A parent route to the pins through this abstract has not been
   tried.
-- The floorplan check on this database fails ``sched_density`` (60.1% of
-  the row area around ``sched`` against the plan's limit of below 60%).
-  It concerns the room for the change order, not the views.
-- The figures of the sections above (boundary clock, Liberty arcs,
-  power, drop) were measured on the base revision of the frozen outline
-  pass, and the fresh-session check of the hand-off SDC was made on its
-  views. The release build's figures of both revisions are in run
-  record "Release 1.0 build"; those sections were not measured again on
-  its views.
+- The clock reaches the flops 41.5 ps later than in the frozen outline
+  pass (Port timing budgets); which part of release 1.1's tree adds the
+  delay was not analysed.
 - The ECO revision's input rule awaits the front end's approval.

@@ -106,6 +106,13 @@ runs/power_recovery/trials.txt has the tool's lines.
   buffers had been, put 666 hold cells at the macro inputs in the tree stage, against 84. The tap
   moved one level up.
 
+- Power recovery at global route, for the area target (runs/power_recovery/recover_trial.tcl on
+  the candidate's global-routed database, four threads, the grant-loop reserve kept):
+  ``repair_timing -recover_power 100 -setup_margin 25`` resized 14,152 cells and took back 23 µm²
+  (design area 20,802 to 20,779 µm², 0.1%), while setup fell from +5.3 to +1.6 ps and 8,880 pins
+  broke the slew or capacitance limits (slew up to 643 ps against 320). It was not taken into
+  the flow.
+
 Trial of the first SRAM gate version, at global route (placement estimates of the release 1.0
 flow for comparison): hold cells 4,303 against 5,642, setup +8.4 ps against +9.0 ps, hold
 +4.0 ps against +8.9 ps, design area 20,915 µm² against 21,054 µm².
@@ -163,20 +170,116 @@ only the 13,932 links from a QN take the 4 ps. A clean checkout of ``acc3a7f`` r
 In the run from ``acc3a7f``, the tree stage added 2,337 hold cells (71 at SRAM inputs) and global
 route 747, 3,084 in all. Detailed routing ended with 0 violations, and after the timing ECO the
 flow's own timing read +25.1 ps of setup and +3.2 ps of hold (release 1.0: +18.2 and +3.8 ps),
-with no slew or capacitance violation. The views, the ECO revision's layout, the sign-off runs and
-the project's checks had not run when this record was written, so the power, area, hold-cell and
-slack figures of release 1.1 are not yet measured by sign-off, and neither revision of it is
-signed off.
+with no slew or capacitance violation. That run was stopped before the ECO revision's layout.
 
-Not done yet
-------------
+ECO trial on the candidate
+--------------------------
 
-- ``make signoff`` to its end, with ``--record``, and ``signoff run --release`` on both
-  revisions, for release 1.1.
-- The recovery report, the scan-link report and the grant-loop report on the release 1.1 build,
-  and the before-and-after table of the targets from them.
-- The integration notes' boundary, Liberty, power and scan figures on the release 1.1 views
-  (flow/report/boundary.tcl writes the boundary rows).
-- A design change for the 2% area target, which the trials miss (-1.6% at global route). The rest
-  of the flow's additions are the placement buffers (4,173 cells, 402.6 µm² in release 1.0) and
-  the hold cells off the scan links.
+``THREADS=8 make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``187e8e8`` (documents
+only since ``acc3a7f``) kept every base stage through the views ("inputs unchanged") and built
+the ECO revision on the candidate base: patch proven again, 21 cells and 4 scan hold buffers
+placed, routing with 0 violations in the second session (the first stopped at a pin without
+access, FLW-0065, and session 2 took 1,772 s), views. This is the ECO trial that the candidate
+needed before it could be accepted.
+
+The base revision passed: SIGNOFF PASS, 28 checks, setup +25.1 ps at SS, hold +3.2 ps at FF,
+88.71 mW and 15,998.1 µm² of cells. The ECO revision failed three checks:
+
+- ``slack``, setup: -71.1 ps at SS from ``u_sched.engine_tag[48]`` to ``slot_kind[1]``, 192
+  endpoints and -3,866 ps in all. The path reached the patch through ``p0f_bank``, which the base
+  drives from an inverter of the bank register's QN with eight loads (151 ps after the QN), then
+  the patch's own inverter, a NOR3 and an AOI21 to the grant gate (869.6 ps), and then the 500 ps
+  of the grant's cone in the base. The grant-loop report on the ECO database read 35.1 ps at
+  ``sched``, -37.1 ps at the wrapper registers and -63.3 ps at the capture unit's registers.
+- ``slack``, hold: -43.2 ps at SS and -39.4 ps at FF on the new scan link from
+  ``fe1.wdata[51]`` to ``u_sched.capture_wait[0][0]``. The splice put the new flop after the
+  nearest flop of chain 12, which hangs on a leaf of the forward unit's clock 29 ps (FF) before
+  the new flop's leaf. The hold buffers of the ECO sit on the link after each new flop only.
+- ``equiv``: 4,416 of 13,934 registers' next states differed from the ECO synthesis, and 32
+  registers had no partner. The ECO synthesis had kept other names for groups of equal registers
+  (``u_sched.copy_line[0][4]`` for the base's ``u_sched.est_bin[5]``, and 31 more), and its logic
+  read another copy of a unit's reset register (``est0.reset_n`` where the base reads
+  ``ie2.reset_n``). The layout is the base with the patch, so it keeps the base's choices.
+  Renaming the 58 registers that the register-cone report pairs left 1,608 registers different,
+  for the second reason, and was dropped.
+
+The fixes, in ``11cd90a`` and ``2215bc8``:
+
+- The patch takes the bank register's QN net itself as the inverted bank and drives its own bank
+  from it with an INVx2; one AOI22 of the two urgent heads, selected by bank and inverted bank,
+  feeds the grant gate. The patch stays at 21 cells and one moved output, and ABC's cec proves
+  it equal to the ECO synthesis, with the ungated and the swapped-bank patches refuted. Placed on
+  the candidate (``ECO_ROUTE=0``, base SPEF, new nets without wire), the path through the grant
+  gate read +95.4 ps, starting at the raw grant, against +13.3 ps for the first patch read the
+  same way (-71.1 ps at sign-off).
+- Each new scan flop follows a chain flop whose clock arrives no more than 5 ps before the new
+  flop's leaf (slow corner, extracted). The splices then stood 0 to -2.6 ps from the leaf, and the
+  new links read +11.7 ps of hold or more at FF in the same placement-level timing.
+- The ECO revision's sign-off reads the patched base synthesis (``make eco-patch`` writes it
+  and proves it equal to the ECO synthesis). On the trial's ECO database, ``signoff run --only
+  equiv,rtl`` then passed both: equivalence of that netlist and the layout, 6 of 6, and the
+  comparison of the ECO RTL with it, 7 of 7.
+
+Release build
+-------------
+
+``THREADS=8 make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``2215bc8``, on the same
+build folder: every base stage through the views had the same inputs and was kept, and the ECO
+revision's patch, layout, GDS and views, both sign-off runs, the project's checks and the
+recovery report ran in it. The ECO layout placed the 21 cells and 4 scan hold buffers with the
+splices 0 to -2.6 ps from the new flops' leaves (runs/eco/layout_1_1.rpt), and routed the 39
+changed nets with 0 violations in its second session (1,757 s; the first stopped after 455 s at a
+pin without access, as in the trial).
+
+``make signoff`` exited 0 after 1 h 56 min. Sign-off: SIGNOFF PASS for ``albite_fde`` (28
+checks) and for ``albite_fde_eco`` (29 checks, [frozen] and equivalence included), records
+written to runs/signoff.csv. The project's checks passed on both revisions: floorplan and layout
+targets (``sched_density`` 57.8% in both), the ECO's frozen items, the scan shift simulation on
+both netlists with all 20 clock gates, and the four-state check on both RTLs. ``make
+recovery-report`` and the scan-link report ran at the end of the same run, and
+``make check-views``, the grant-loop report and flow/report/boundary.tcl on its databases and
+views beside the sign-off runs.
+
+Reports of this build: runs/power_recovery/release_1_1.txt (``make recovery-report``),
+runs/power_recovery/scan_links_release_1_1.txt, runs/power_recovery/grant_loop_1_1.txt,
+runs/power_recovery/boundary_1_1.txt, and runs/signoff/release_1_1.txt (sign-off excerpts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and the recovery report)
+     - Release 1.0, base / ECO
+     - Release 1.1, base / ECO
+   * - power, ``workload``, TT (estimate)
+     - 109.03 / 109.35 mW
+     - 88.71 / 89.1 mW
+   * - power besides the fixed 31 mW
+     - 78.03 / 78.35 mW
+     - 57.71 / 58.1 mW
+   * - SRAM macros' Liberty power
+     - 39.03 mW (base)
+     - 19.35 mW (base)
+   * - standard cells
+     - 39.00 mW (base)
+     - 38.36 mW (base)
+   * - cell area
+     - 16,249.9 / 16,253.7 µm²
+     - 15,998.1 / 16,001.8 µm²
+   * - cells placed
+     - 114,319 / 114,342
+     - 111,445 / 111,470
+   * - hold cells, of them on scan links
+     - 5,642 (2,610) / 5,646 (2,614)
+     - 3,085 (254) / 3,089 (258)
+   * - setup at SS / hold at FF
+     - +18.2 / +3.8 ps; +10.8 / +4.0 ps
+     - +25.1 / +3.2 ps; +18.4 / +3.2 ps
+   * - grant loop: ``sched``, wrapper registers, capture unit's registers
+     - 121.1, 125.1, 85.3 ps; 121.1, 105.1, 64.5 ps
+     - 117.1, 126.8, 105.9 ps; 117.1, 73.5, 52.0 ps
+   * - IR drop VDD / VSS
+     - 1.66 / 1.43%
+     - 1.37 / 1.19%; 1.36 / 1.18%
+
+Open after this build: the area target (-1.55%, three attempts above), and the items of the
+README's Open list.

@@ -202,3 +202,39 @@ Runs
      - n/a
      - 4,303 hold cells (5,642 in release 1.0), 666 at SRAM inputs after the tree
      - Power and area recovery
+   * - power recovery at global route (``-recover_power 100``), area trial
+     - global route
+     - +1.6 ps (SS, estimate), from +5.3 ps
+     - 0
+     - +3.2 ps (estimate)
+     - n/a
+     - n/a
+     - 23 um2 of 20,802 um2 design area recovered, 8,880 slew and capacitance violations
+     - Power and area recovery
+   * - release 1.1 candidate, ECO trial (``187e8e8``)
+     - sign-off (base PASS, ECO FAIL)
+     - base +25.1 ps, ECO -71.1 ps (SS)
+     - ECO -3,866 ps
+     - base +3.2 ps, ECO -43.2 ps
+     - 0
+     - 0
+     - base 15,998.1 um2 of cells; ECO 25 cells added, equivalence failed
+     - Power and area recovery
+   * - release 1.1 build, base revision (``2215bc8``)
+     - sign-off (PASS)
+     - +25.1 ps (SS)
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - 0
+     - 15,998.1 um2 of cells, 3,085 hold cells, 88.7 mW
+     - Power and area recovery
+   * - release 1.1 build, ECO revision (``2215bc8``)
+     - sign-off (PASS)
+     - +18.4 ps (SS)
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - 0
+     - 25 cells added, 16,001.8 um2 of cells, 3,089 hold cells, 89.1 mW
+     - Power and area recovery
