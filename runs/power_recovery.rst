@@ -281,5 +281,9 @@ runs/power_recovery/boundary_1_1.txt, and runs/signoff/release_1_1.txt (sign-off
      - 1.66 / 1.43%
      - 1.37 / 1.19%; 1.36 / 1.18%
 
+Release runs from ``52b5414`` (the commit that records this build) on its files: ``signoff run
+--release`` gave SIGNOFF PASS for both configurations, 29 and 30 checks with ``record`` passed
+(runs/signoff/release_runs_1_1.txt).
+
 Open after this build: the area target (-1.55%, three attempts above), and the items of the
 README's Open list.
