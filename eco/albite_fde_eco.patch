@@ -1,7 +1,7 @@
 --- a/rtl/sched.sv
 +++ b/rtl/sched.sv
-@@ -373,7 +373,21 @@
-   assign p0f_bank = p0f_unit[0];
+@@ -378,7 +378,21 @@
+   assign p0f_completion = p0f_step == 2'd3;
    assign p0f_kind = slot_kind[p0f_slot];
  
 -  assign p0f_grant_raw = p0f_request && !(p0f_completion && fwd_completion_q);
@@ -23,7 +23,7 @@
  
    // Grant buffer
    // A netlist change of the pass-0 grant needs one net that every reader takes, so the grant is
-@@ -383,15 +397,23 @@
+@@ -388,15 +402,23 @@
      .Y(p0f_grant)
    );
  
@@ -50,7 +50,7 @@
    // Inverse pass-0 request
  
    logic       p0i_started;
-@@ -1253,6 +1275,8 @@
+@@ -1336,6 +1358,8 @@
    // Checks
  
    logic [12:0] granted_twice;
@@ -59,7 +59,7 @@
    logic        fwd_barrier_ok;
    logic        inv_barrier_ok;
    logic        fwd_result_ok;
-@@ -1272,6 +1296,12 @@
+@@ -1355,6 +1379,12 @@
      end
      granted_twice[REF] = (int'(copy_write_valid) + int'(ref_read_reserved) + int'(est_grant && est_accumulate)) > 1;
  
@@ -72,7 +72,7 @@
      // no middle-pass read while the previous pass of its slot still writes back
      fwd_barrier_ok = 1'b1;
      fwd_result_ok = 1'b1;
-@@ -1308,6 +1338,9 @@
+@@ -1391,6 +1421,9 @@
        ref_reservations_never_meet: assert (!(copy_write_valid && ref_read_reserved));
        pass_barrier: assert (fwd_barrier_ok && inv_barrier_ok && fwd_result_ok && inv_result_ok);
        est_word_pairs: assert ((sram_ce[EST0] == sram_ce[EST1]) && (sram_we[EST0] == sram_we[EST1]) && (sram_addr[EST0] == sram_addr[EST1]));

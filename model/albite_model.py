@@ -20,12 +20,14 @@ EST_ACC_DELAY = 15
 EST_WEIGHT_DELAY = 33
 COPY_DELAY = 4
 EGRESS_DELAY = 7
+FETCH_DEPTH = 4
 
 # Grant trace: one line per cycle, the cycle and then, for every bank in
 # this order, "-" or requestor:R|W:address. Requestors: cw capture write,
 # fp0 to fp3 forward pass reads, fwb forward write-back, ip0 to ip3 and iwb
 # the same for the inverse engine, eac accumulate read, ear its later ref
-# reads, ewt weight read, ecp copy read, ewr estimator write, rwr ref write,
+# reads, efr estimator FOUT fetch, ewt weight read, ecp copy step, ewr
+# estimator write, rwr ref write,
 # egr egress read. A cycle in reset reads "N reset".
 BANKS = ["cap0", "cap1", "fe0", "fe1", "fe2", "fe3", "ie0", "ie1", "ie2", "ie3", "est0", "est1", "ref"]
 BANK_WORDS = {bank: 128 for bank in BANKS}
@@ -173,10 +175,13 @@ class Model:
         self.estimator_mode = None
         self.estimator_step = 0
         self.estimator_last_grant = -100
+        self.fetch_step = 0
+        self.fetched = []
         self.estimator_block = None
         self.estimator_loss_pending = False
         self.sequence = None
         self.decide_from = None
+        self.weight_pass = None
         self.retired_count = 0
 
         self.mask = 0
@@ -332,7 +337,9 @@ class Model:
         if inverse_first is not None and inverse_first.completion and middle_waiting and self.inverse.last_completion_lane == "first":
             inverse_first = None
         try_request(inverse_first, "i", "first")
+        try_request(self.weight_request(t))
         try_request(self.estimator_request(t))
+        try_request(self.fetch_request(t))
         try_request(self.egress_request(t))
         try_request(self.middle_request(self.forward, t), "f", "middle")
         try_request(inverse_middle, "i", "middle")
@@ -401,6 +408,9 @@ class Model:
                 return None
             block = self.data_blocks[lane.index]
             if block.retired is None or block.retired >= t:
+                return None
+            # Data blocks after a sequence end wait for its weights.
+            if self.weight_active(t):
                 return None
             if lane.index >= 2:
                 older = self.data_blocks[lane.index - 2]
@@ -604,6 +614,8 @@ class Model:
                 return
             self.estimator_block = block
             self.estimator_step = 0
+            self.fetch_step = 0
+            self.fetched = []
 
             if block.kind == "data":
                 # The abandoning data block itself carries the flag.
@@ -644,8 +656,9 @@ class Model:
             return
 
         # The last block of a sequence is decided in the first cycle after its
-        # last accumulator write in which the wait below is over. Withheld
-        # weights retire it then, written weights at the last weight write.
+        # last accumulator write in which the waits below are over, and it
+        # retires then. Written weights are computed by the weight pass in
+        # the background while the estimator goes on with the next block.
         if self.estimator_mode == "decide" and t >= self.decide_from:
             # Weights wait until every earlier data block has read its
             # last weights, because they are written in place.
@@ -654,17 +667,28 @@ class Model:
                 last_read = earlier[-1].inverse_last_read[0]
                 if last_read is None or last_read >= t:
                     return
+            # One weight pass at a time, and a mask or noise value that the
+            # end of the previous pass lets apply is in place first.
+            if self.weight_pass is not None and (self.weight_pass["done"] is None or t < self.weight_pass["done"] + 3):
+                return
+            self.weight_pass = None
             sequence = self.sequence
             ready = self.reference_valid and self.mask_applied and self.noise_applied and not sequence["damaged"]
             if ready:
-                self.estimator_mode = "weights"
-                self.estimator_step = 0
                 sequence["fraction"] = nm.weight_fraction_bits(sequence["largest"])
+                self.weight_pass = {"sequence": sequence, "step": 0, "last_grant": -100, "done": None}
+                self.sequence = None
+                self.retire(self.estimator_block, t)
             else:
                 self.events.append((t, "weights withheld"))
                 self.estimator_loss_pending = True
                 self.sequence = None
                 self.retire(self.estimator_block, t)
+
+    def weight_active(self, t):
+        """The weight pass counts as active up to its last weight write."""
+        weight_pass = self.weight_pass
+        return weight_pass is not None and (weight_pass["done"] is None or weight_pass["done"] >= t)
 
     def retire(self, block, cycle):
         block.retired = cycle
@@ -673,71 +697,76 @@ class Model:
         self.estimator_mode = None
         self.estimator_block = None
 
+    def fetch_request(self, t):
+        # The FOUT words of a step are fetched up to FETCH_DEPTH steps ahead
+        # of the step itself, so the step lane, which the four ref cycles of
+        # a step pace, rides out the forward write-backs on fe pair B.
+        if self.estimator_mode not in ("accumulate", "copy") or self.fetch_step >= 64:
+            return None
+        # The depth counts steps granted before this cycle.
+        steps_before = self.estimator_step - (1 if self.estimator_last_grant == t else 0)
+        if self.fetch_step - steps_before >= FETCH_DEPTH:
+            return None
+        block = self.estimator_block
+        step = self.fetch_step
+        accesses = [("fe%d" % (2 + bank), block.slot * 64 + local, None) for bank, local in estimator_words(2 * step)]
+
+        def on_grant(cycle, values):
+            self.check_barrier(block.forward_last_writeback[3], cycle, "the estimator reads the forward result")
+            self.fetched.append((cycle, values))
+            self.fetch_step += 1
+            if step == 63:
+                block.result_last_read = cycle
+
+        return Request("efr", accesses, on_grant)
+
     def estimator_request(self, t):
         mode = self.estimator_mode
-        if mode not in ("accumulate", "copy", "weights") or self.estimator_step >= 64:
+        if mode not in ("accumulate", "copy") or self.estimator_step >= 64:
             return None
         # Steps come at most once in four cycles, one bin a cycle, which
-        # matches the four ref cycles of a step and keeps the writes at
-        # A+15 and A+33 off the next steps' reads.
+        # matches the four ref cycles of a step. A step needs its FOUT
+        # words fetched in an earlier cycle.
         if t < self.estimator_last_grant + 4:
+            return None
+        if not self.fetched or self.fetched[0][0] >= t:
             return None
         block = self.estimator_block
         step = self.estimator_step
         first_bin = 2 * step
         last_step = step == 63
-
-        if mode == "weights":
-            accesses = [("est0", first_bin >> 1, None), ("est1", first_bin >> 1, None)]
-
-            def on_grant(cycle, values):
-                sequence = self.sequence
-                if step == 0:
-                    self.weight_exponent = sequence["exponent"]
-                    self.weight_fraction = sequence["fraction"]
-                for bank in range(2):
-                    accumulators = nm.unpack_word(values[bank])
-                    halves = []
-                    for half in range(2):
-                        frequency = first_bin + bank + 128 * half
-                        occupied = (self.mask >> frequency) & 1
-                        halves.append(nm.weight(accumulators[half], sequence["exponent"], sequence["fraction"], self.noise, occupied))
-                    word = nm.pack_word(halves[0], halves[1])
-                    done = self.weights_done if (last_step and bank == 1) else None
-                    self.reserve(cycle + EST_WEIGHT_DELAY, "est%d" % bank, 64 + (first_bin >> 1), "ewr", (lambda w=word: w), done)
-                self.estimator_granted(cycle)
-
-            return Request("ewt", accesses, on_grant)
-
-        words = estimator_words(first_bin)
-        accesses = [("fe%d" % (2 + bank), block.slot * 64 + local, None) for bank, local in words]
+        fout_words = [nm.unpack_word(value) for value in self.fetched[0][1]]
 
         if mode == "copy":
             def on_grant(cycle, values):
-                self.check_barrier(block.forward_last_writeback[3], cycle, "copy reads the forward result")
-                words_read = [nm.unpack_word(v) for v in values]
+                self.fetched.pop(0)
                 order = [(0, 0, first_bin), (0, 1, first_bin + 128), (1, 0, first_bin + 1), (1, 1, first_bin + 129)]
                 for index, (bank, half, label) in enumerate(order):
                     # The reference passed the engine unchanged, so the value
                     # read for bin label f sits at position digitrev(f),
                     # which is the bin that the host sent it for.
                     address = nm.digitrev(label)
-                    value = nm.pack_complex(words_read[bank][half])
+                    value = nm.pack_complex(fout_words[bank][half])
                     done = self.copy_done if (last_step and index == 3) else None
                     self.reserve(cycle + COPY_DELAY + index, "ref", address, "rwr", (lambda v=value: v), done)
-                if last_step:
-                    block.result_last_read = cycle
                 self.estimator_granted(cycle)
 
-            return Request("ecp", accesses, on_grant)
+            return Request("ecp", [], on_grant)
 
         # accumulate step
-        # The accumulator words are read on the first block of a sequence
-        # too, and ignored. In both est and FOUT words the bin below 128 is
-        # in bits 31:0.
-        accesses += [("est0", first_bin >> 1, None), ("est1", first_bin >> 1, None)]
+        # The first block of a sequence does not read the accumulators. It
+        # writes accumulators that the previous sequence's weight pass may
+        # not have read yet, so it stays behind that pass, and its write must
+        # not meet a weight write.
+        sequence = self.sequence
+        weight_pass = self.weight_pass
+        if self.weight_active(t) and weight_pass["step"] <= step:
+            return None
+        for entry in self.reservations.get(t + EST_ACC_DELAY, []):
+            if entry[0] == "est0":
+                return None
+
         reference_bins = [first_bin, first_bin + 128, first_bin + 1, first_bin + 129]
-        accesses.append(("ref", reference_bins[0], None))
 
         def ref_busy(cycle):
             for offset in (1, 2, 3):
@@ -746,14 +775,15 @@ class Model:
                         return True
             return False
 
-        accesses[-1] = ("ref", reference_bins[0], ref_busy)
+        accesses = []
+        if not sequence["first"]:
+            accesses += [("est0", first_bin >> 1, None), ("est1", first_bin >> 1, None)]
+        accesses.append(("ref", reference_bins[0], ref_busy))
 
         def on_grant(cycle, values):
-            self.check_barrier(block.forward_last_writeback[3], cycle, "estimator reads the forward result")
-            spectrum = [nm.unpack_word(values[0]), nm.unpack_word(values[1])]
-            accumulators = [values[2], values[3]]
-            references = [values[4]]
-            sequence = self.sequence
+            self.fetched.pop(0)
+            accumulators = values[:2]
+            references = [values[-1]]
 
             def collect(value):
                 references.append(value)
@@ -766,7 +796,7 @@ class Model:
                 for half in range(2):
                     reference_word = references[2 * bank + half]
                     reference = nm.unpack_complex(reference_word if reference_word is not None else 0)
-                    term = nm.accumulate_term(spectrum[bank][half], reference, sequence["log2_count"])
+                    term = nm.accumulate_term(fout_words[bank][half], reference, sequence["log2_count"])
                     if sequence["first"]:
                         value = term
                     else:
@@ -779,11 +809,40 @@ class Model:
             for bank in range(2):
                 done = self.accumulate_done if (last_step and bank == 1) else None
                 self.reserve(cycle + EST_ACC_DELAY, "est%d" % bank, first_bin >> 1, "ewr", (lambda b=bank: result(b)), done)
-            if last_step:
-                block.result_last_read = cycle
             self.estimator_granted(cycle)
 
         return Request("eac", accesses, on_grant)
+
+    def weight_request(self, t):
+        weight_pass = self.weight_pass
+        if not self.weight_active(t) or weight_pass["step"] >= 64:
+            return None
+        if t < weight_pass["last_grant"] + 4:
+            return None
+        step = weight_pass["step"]
+        first_bin = 2 * step
+        last_step = step == 63
+        sequence = weight_pass["sequence"]
+        accesses = [("est0", first_bin >> 1, None), ("est1", first_bin >> 1, None)]
+
+        def on_grant(cycle, values):
+            if step == 0:
+                self.weight_exponent = sequence["exponent"]
+                self.weight_fraction = sequence["fraction"]
+            for bank in range(2):
+                accumulators = nm.unpack_word(values[bank])
+                halves = []
+                for half in range(2):
+                    frequency = first_bin + bank + 128 * half
+                    occupied = (self.mask >> frequency) & 1
+                    halves.append(nm.weight(accumulators[half], sequence["exponent"], sequence["fraction"], self.noise, occupied))
+                word = nm.pack_word(halves[0], halves[1])
+                done = self.weights_done if (last_step and bank == 1) else None
+                self.reserve(cycle + EST_WEIGHT_DELAY, "est%d" % bank, 64 + (first_bin >> 1), "ewr", (lambda w=word: w), done)
+            weight_pass["last_grant"] = cycle
+            weight_pass["step"] += 1
+
+        return Request("ewt", accesses, on_grant)
 
     def estimator_granted(self, cycle):
         self.estimator_last_grant = cycle
@@ -800,8 +859,7 @@ class Model:
     def weights_done(self, cycle):
         self.weights_valid = True
         self.events.append((cycle, "weights valid"))
-        self.sequence = None
-        self.retire(self.estimator_block, cycle)
+        self.weight_pass["done"] = cycle
 
     def copy_done(self, cycle):
         self.reference_valid = True
@@ -904,7 +962,9 @@ class Model:
     def capture_write(self, frame, index, data):
         if frame.lost or index >= 128 or index < 0:
             return
-        bank = "cap%d" % (index & 1)
+        # Beat b goes to bank b[0] ^ b[5], so the four beats that a pass-0
+        # unit reads alternate between the banks.
+        bank = "cap%d" % ((index ^ (index >> 5)) & 1)
         # The queue may take a beat in the cycle its head is granted. Beats
         # already queued for a frame that is later discarded are still
         # written; the slot is free by then.
@@ -996,6 +1056,9 @@ class Model:
         # its shadow was pending before this cycle's apply.
         for register, entry in self.shadow.items():
             if entry is None or self.retired_count < entry[1]:
+                continue
+            # Mask and noise wait while a weight pass reads them.
+            if register != "count" and self.weight_active(t):
                 continue
             value = entry[0]
             if register == "mask":

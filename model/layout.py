@@ -6,7 +6,7 @@ from numerics import digitrev
 # Layouts: (bit that splits a word's two values, bank function, bit replaced by the bank)
 
 LAYOUTS = {
-    "CAP": (0, lambda i: (i >> 1) & 1, 1),
+    "CAP": (0, lambda i: ((i >> 1) ^ (i >> 6)) & 1, 1),
     "P1": (6, lambda i: (i ^ (i >> 4)) & 1, 0),
     "P2": (6, lambda i: ((i >> 4) ^ (i >> 2)) & 1, 4),
     "P3": (6, lambda i: ((i >> 2) ^ i) & 1, 2),

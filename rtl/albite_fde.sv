@@ -149,6 +149,8 @@ module albite_fde (
   logic [3:0]  wgt_mask;
   logic [23:0] noise_v;
   logic        copy_valid;
+  logic        fetch_valid;
+  logic        est_write_weight;
   logic        eg_valid;
   logic [5:0]  eg_step;
   logic [6:0]  eg_shift;
@@ -230,6 +232,8 @@ module albite_fde (
     .wgt_mask        (wgt_mask),
     .noise_v         (noise_v),
     .copy_valid      (copy_valid),
+    .fetch_valid     (fetch_valid),
+    .est_write_weight(est_write_weight),
     .eg_valid        (eg_valid),
     .eg_step         (eg_step),
     .eg_shift        (eg_shift),
@@ -512,6 +516,8 @@ module albite_fde (
     .wgt_mask       (wgt_mask),
     .noise_v        (noise_v),
     .copy_valid     (copy_valid),
+    .fetch_valid    (fetch_valid),
+    .est_write_weight(est_write_weight),
     .fe_word0       (sram_rdata[FE2]),
     .fe_word1       (sram_rdata[FE3]),
     .est_word0      (sram_rdata[EST0]),

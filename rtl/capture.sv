@@ -191,7 +191,8 @@ module capture (
     write_index = is_reference ? {1'b0, beats_before} - 9'd1 : {1'b0, beats_before};
     write_wanted = beat_valid && ((kind_now != KIND_CONFIG) || is_reference) && !lost_before && !slot_taken
                  && !write_index[8] && !write_index[7];
-    write_bank = write_index[0];
+    // Beat b goes to bank b[0] ^ b[5], so the four words of a pass-0 unit alternate banks.
+    write_bank = write_index[0] ^ write_index[5];
     queue_full = write_bank ? (queue_after_pop[1] == 2'd2) : (queue_after_pop[0] == 2'd2);
     write_now = write_wanted && !queue_full;
     lost_now = lost_before || slot_taken || (write_wanted && queue_full);

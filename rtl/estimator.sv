@@ -1,8 +1,10 @@
-// Channel estimator. A step brings the words of bins f, f+128, f+1 and f+129 in its
-// data cycle, and the bins enter the accumulate or the weight lane one a cycle, which
-// works because sched spaces estimator steps at least four cycles apart. Lane results
-// are shifted into a four-bin register that holds both est words in the write cycle.
-// A copy step moves the four bins of a reference packet to ref_wdata the same way.
+// Channel estimator. The FOUT words of bins f, f+128, f+1 and f+129 arrive ahead of
+// their step and wait in a four-entry queue. An accumulate step takes them from the
+// queue in its data cycle, a weight step brings its est words, and the bins enter the
+// accumulate or the weight lane one a cycle, which works because sched spaces the steps
+// of each lane at least four cycles apart. Each lane shifts its results into a four-bin
+// register that holds both est words in the write cycle. A copy step moves the four bins
+// of a reference packet to ref_wdata the same way.
 module estimator (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -20,6 +22,8 @@ module estimator (
   input  logic [3:0]  wgt_mask,
   input  logic [23:0] noise_v,
   input  logic        copy_valid,
+  input  logic        fetch_valid,
+  input  logic        est_write_weight,
   input  logic [63:0] fe_word0,
   input  logic [63:0] fe_word1,
   input  logic [63:0] est_word0,
@@ -60,13 +64,11 @@ module estimator (
   logic [ACC_LATENCY-1:0]    acc_flight;
   logic [WEIGHT_LATENCY-1:0] weight_flight;
   logic                      acc_out_valid;
-  logic                      weight_out_valid;
 
   assign acc_enter = acc_valid || acc_phase != 3'd0;
   assign weight_enter = wgt_valid || weight_phase != 3'd0;
   assign copy_active = copy_valid || copy_phase != 3'd0;
   assign acc_out_valid = acc_flight[ACC_LATENCY-1];
-  assign weight_out_valid = weight_flight[WEIGHT_LATENCY-1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -88,9 +90,10 @@ module estimator (
   logic step_valid;
   logic lane_busy;
   logic hold_clk;
+  logic weight_hold_clk;
   logic lane_clk;
 
-  assign step_valid = acc_valid || wgt_valid || copy_valid;
+  assign step_valid = acc_valid || copy_valid;
   assign lane_busy = acc_enter || weight_enter || copy_active || acc_flight != '0 || weight_flight != '0;
 
   clock_gate u_hold_gate (
@@ -100,6 +103,13 @@ module estimator (
     .gated_clk  (hold_clk)
   );
 
+  clock_gate u_weight_hold_gate (
+    .clk        (clk),
+    .enable     (wgt_valid),
+    .test_enable(scan_en),
+    .gated_clk  (weight_hold_clk)
+  );
+
   clock_gate u_lane_gate (
     .clk        (clk),
     .enable     (lane_busy),
@@ -107,21 +117,65 @@ module estimator (
     .gated_clk  (lane_clk)
   );
 
+  // FOUT queue, written in the data cycle of a fetch and read in that of its step
+  logic [3:0][127:0] fetch_queue;
+  logic [1:0]        fetch_write;
+  logic [1:0]        fetch_read;
+  logic [127:0]      fout_words;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_write <= '0;
+      fetch_read <= '0;
+    end else begin
+      if (fetch_valid) begin
+        fetch_write <= fetch_write + 2'd1;
+      end
+      if (step_valid) begin
+        fetch_read <= fetch_read + 2'd1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_fetch_queue
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (fetch_valid && (fetch_write == 2'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fetch_queue[entry] <= {fe_word1, fe_word0};
+    end
+  end
+
+  assign fout_words = fetch_queue[fetch_read];
+
   // Step hold registers, bins f+128, f+1 and f+129
   logic [95:0] fe_hold;
   logic [95:0] est_hold;
-  logic [2:0]  mask_hold;
-  logic [23:0] noise_hold;
   logic        first_block_hold;
   logic [1:0]  log2n_hold;
 
   always_ff @(posedge hold_clk) begin
-    fe_hold <= {fe_word1, fe_word0[63:32]};
+    fe_hold <= fout_words[127:32];
     est_hold <= {est_word1, est_word0[63:32]};
-    mask_hold <= wgt_mask[3:1];
-    noise_hold <= noise_v;
     first_block_hold <= acc_first_block;
     log2n_hold <= acc_log2n;
+  end
+
+  // Weight step hold registers
+  logic [95:0] weight_hold;
+  logic [2:0]  mask_hold;
+  logic [23:0] noise_hold;
+
+  always_ff @(posedge weight_hold_clk) begin
+    weight_hold <= {est_word1, est_word0[63:32]};
+    mask_hold <= wgt_mask[3:1];
+    noise_hold <= noise_v;
   end
 
   // Block exponent
@@ -174,7 +228,7 @@ module estimator (
     acc_previous_shift = previous_shift;
     acc_term_shift = term_shift;
     if (acc_valid) begin
-      acc_spectrum = fe_word0[31:0];
+      acc_spectrum = fout_words[31:0];
       acc_previous = est_word0[31:0];
       acc_first = acc_first_block;
       acc_count = acc_log2n;
@@ -271,13 +325,13 @@ module estimator (
       weight_accumulator = est_word0[31:0];
       weight_occupied = wgt_mask[0];
     end else if (weight_phase[0]) begin
-      weight_accumulator = est_hold[31:0];
+      weight_accumulator = weight_hold[31:0];
       weight_occupied = mask_hold[0];
     end else if (weight_phase[1]) begin
-      weight_accumulator = est_hold[63:32];
+      weight_accumulator = weight_hold[63:32];
       weight_occupied = mask_hold[1];
     end else begin
-      weight_accumulator = est_hold[95:64];
+      weight_accumulator = weight_hold[95:64];
       weight_occupied = mask_hold[2];
     end
   end
@@ -294,20 +348,24 @@ module estimator (
     .weight       (weight_result)
   );
 
-  // Write words, one bin shifted in each of the four cycles before the write
+  // Write words, one bin of each lane shifted in each of the four cycles before the write
+  logic [127:0] acc_bins;
+  logic [127:0] weight_bins;
   logic [127:0] write_bins;
 
   always_ff @(posedge lane_clk) begin
-    write_bins <= {weight_out_valid ? weight_result : acc_result, write_bins[127:32]};
+    acc_bins <= {acc_result, acc_bins[127:32]};
+    weight_bins <= {weight_result, weight_bins[127:32]};
   end
 
+  assign write_bins = est_write_weight ? weight_bins : acc_bins;
   assign est_wdata0 = write_bins[63:0];
   assign est_wdata1 = write_bins[127:64];
 
   // Reference copy, one bin a cycle from the cycle after the data cycle
   always_ff @(posedge lane_clk) begin
     if (copy_valid) begin
-      ref_wdata <= fe_word0[31:0];
+      ref_wdata <= fout_words[31:0];
     end else if (copy_phase[0]) begin
       ref_wdata <= fe_hold[31:0];
     end else if (copy_phase[1]) begin

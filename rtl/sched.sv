@@ -88,6 +88,8 @@ module sched (
   output logic [3:0]       wgt_mask,
   output logic [23:0]      noise_v,
   output logic             copy_valid,
+  output logic             fetch_valid,
+  output logic             est_write_weight,
 
   // egress, data cycle
   output logic             eg_valid,
@@ -113,12 +115,13 @@ module sched (
   localparam logic [1:0] KIND_TRAINING = 2'd1;
   localparam logic [1:0] KIND_REFERENCE = 2'd2;
 
-  typedef enum logic [2:0] {
+  localparam int FETCH_DEPTH = 4;
+
+  typedef enum logic [1:0] {
     EST_REACH,
     EST_ACCUMULATE,
     EST_COPY,
-    EST_DECIDE,
-    EST_WEIGHT
+    EST_DECIDE
   } est_mode_t;
 
   typedef struct packed {
@@ -130,7 +133,6 @@ module sched (
 
   typedef struct packed {
     logic       valid;
-    logic       weight;
     logic       last;
     logic [5:0] index;
   } est_write_t;
@@ -223,7 +225,12 @@ module sched (
 
   est_mode_t   est_mode;
   logic [6:0]  est_step;
+  logic [6:0]  est_fetch_step;
   logic [1:0]  est_wait;
+  logic        wgt_active;
+  logic [6:0]  wgt_step;
+  logic [1:0]  wgt_wait;
+  logic [1:0]  wgt_settle;
   logic [7:0]  retired_count;
   logic [2:0]  data_retired_count;
   logic        est_loss_pending;
@@ -244,7 +251,8 @@ module sched (
 
   writeback_t  fwd_line [L_FWD + 1];
   writeback_t  inv_line [L_INV + 1];
-  est_write_t  est_line [EST_WEIGHT_DELAY];
+  est_write_t  acc_line [EST_ACC_DELAY];
+  est_write_t  wgt_line [EST_WEIGHT_DELAY];
   copy_write_t copy_line [COPY_DELAY + 3];
 
   // Reservations for this cycle
@@ -286,10 +294,8 @@ module sched (
     inv_wb_unit = inv_wb1.valid ? inv_wb1.unit : inv_wb0.unit;
     inv_wb_pair_b = inv_wb_pass[0];
 
-    est_acc_write = est_line[EST_ACC_DELAY - 1];
-    est_weight_write = est_line[EST_WEIGHT_DELAY - 1];
-    est_acc_write.valid = est_acc_write.valid & ~est_acc_write.weight;
-    est_weight_write.valid = est_weight_write.valid & est_weight_write.weight;
+    est_acc_write = acc_line[EST_ACC_DELAY - 1];
+    est_weight_write = wgt_line[EST_WEIGHT_DELAY - 1];
     est_write_valid = est_acc_write.valid | est_weight_write.valid;
     est_write_address = est_weight_write.valid ? {1'b1, est_weight_write.index} : {1'b0, est_acc_write.index};
 
@@ -310,8 +316,8 @@ module sched (
     ref_read_address = '0;
     for (int offset = 1; offset < 4; offset++) begin
       est_write_t entry;
-      entry = est_line[offset - 1];
-      if (entry.valid && !entry.weight) begin
+      entry = acc_line[offset - 1];
+      if (entry.valid) begin
         ref_read_reserved = 1'b1;
         ref_read_address = {offset[0], entry.index, offset[1]};
       end
@@ -370,7 +376,6 @@ module sched (
   assign p0f_started = (p0f_unit != '0) || (p0f_step != '0);
   assign p0f_request = p0f_started || (slot_ready[p0f_slot] && p0f_order_ready);
   assign p0f_completion = p0f_step == 2'd3;
-  assign p0f_bank = p0f_unit[0];
   assign p0f_kind = slot_kind[p0f_slot];
 
   assign p0f_grant_raw = p0f_request && !(p0f_completion && fwd_completion_q);
@@ -401,7 +406,8 @@ module sched (
   logic       p0i_forward_slot;
 
   assign p0i_started = (p0i_unit != '0) || p0i_step;
-  assign p0i_request = p0i_started || p0i_order_ready;
+  // A data block after a sequence end starts once that sequence's weights are written.
+  assign p0i_request = p0i_started || (p0i_order_ready && !wgt_active);
   assign p0i_completion = p0i_step;
   assign p0i_forward_slot = data_forward_slot[p0i_block];
 
@@ -417,21 +423,37 @@ module sched (
                    && !(reserved[FE0 + 2] || reserved[FE0 + 3] || reserved[EST0] || reserved[EST1])
                    && !(p0i_completion && (inv_completion_q || p0i_gives_way));
 
-  // Estimator request
+  // Estimator requests
 
+  // The estimator has three lanes. The fetch lane reads the FOUT words of the
+  // head block's steps up to FETCH_DEPTH steps ahead of the step lane, so that
+  // the step lane, paced by the four ref cycles of an accumulate step, rides
+  // out the forward write-backs on fe pair B. The weight lane runs the weight
+  // steps of the last decided sequence while the step lane goes on with the
+  // blocks after it.
   logic       est_head_ready;
   logic [1:0] est_head_kind;
   logic       est_head_slot;
   logic       est_reach;
   logic       est_decide;
   logic       weights_ready;
+  logic       wgt_start;
   logic       est_accumulate;
   logic       est_copy;
-  logic       est_weight;
-  logic [5:0] est_index;
+  logic       est_first_block;
+  logic       est_fetched;
+  logic       acc_behind_weights;
+  logic       acc_write_meets_weight;
   logic       est_request;
   logic       est_banks_free;
   logic       est_grant;
+  logic [6:0] fetch_ahead;
+  logic       fetch_request;
+  logic [5:0] fetch_index;
+  logic       fetch_grant;
+  logic       wgt_request;
+  logic [5:0] wgt_index;
+  logic       wgt_grant;
 
   // Registered from next-state values, none of which depends on a grant, to
   // keep the compare out of the grant loop.
@@ -442,25 +464,45 @@ module sched (
   assign est_head_kind = block_kind[retired_count[2:0]];
   assign est_head_slot = retired_count[0];
   assign est_reach = (est_mode == EST_REACH) && est_head_ready;
-  assign est_decide = (est_mode == EST_DECIDE) && p0i_caught_up;
   assign weights_ready = reference_valid && mask_applied && noise_applied && !seq_damaged;
 
-  assign est_accumulate = ((est_mode == EST_ACCUMULATE) && !est_step[6]) || (est_reach && (est_head_kind == KIND_TRAINING));
-  assign est_copy = ((est_mode == EST_COPY) && !est_step[6]) || (est_reach && (est_head_kind == KIND_REFERENCE));
-  assign est_weight = ((est_mode == EST_WEIGHT) && !est_step[6]) || (est_decide && weights_ready);
-  assign est_index = (est_mode == EST_REACH || est_mode == EST_DECIDE) ? 6'd0 : est_step[5:0];
-  assign est_request = (est_wait == 2'd0) && (est_accumulate || est_copy || est_weight);
+  // A sequence end is decided once earlier data blocks have read their weights
+  // and the previous weight pass has ended, with two more cycles for a mask or
+  // noise value that the end of that pass lets apply.
+  assign est_decide = (est_mode == EST_DECIDE) && p0i_caught_up && !wgt_active && (wgt_settle == 2'd0);
+  assign wgt_start = est_decide && weights_ready;
+
+  // FOUT fetch
+  assign fetch_ahead = est_fetch_step - est_step;
+  assign fetch_request = (((est_mode == EST_ACCUMULATE) || (est_mode == EST_COPY)) && !est_fetch_step[6] && (fetch_ahead < 7'(FETCH_DEPTH)))
+                       || (est_reach && ((est_head_kind == KIND_TRAINING) || (est_head_kind == KIND_REFERENCE)));
+  assign fetch_index = est_reach ? 6'd0 : est_fetch_step[5:0];
+  assign fetch_grant = fetch_request && !reserved[FE0 + 2] && !reserved[FE0 + 3] && !p0i_grant;
+
+  // Weight steps
+  assign wgt_request = (wgt_active && !wgt_step[6] && (wgt_wait == 2'd0)) || wgt_start;
+  assign wgt_index = wgt_start ? 6'd0 : wgt_step[5:0];
+  assign wgt_grant = wgt_request && !reserved[EST0] && !reserved[EST1] && !p0i_grant;
+
+  // Accumulate and copy steps, each on FOUT words fetched in an earlier cycle.
+  // An accumulate step stays behind the weight lane, whose accumulators a new
+  // sequence overwrites, and its write must not meet a weight write.
+  assign est_accumulate = (est_mode == EST_ACCUMULATE) && !est_step[6];
+  assign est_copy = (est_mode == EST_COPY) && !est_step[6];
+  assign est_first_block = seq_count == 4'd1;
+  assign est_fetched = est_fetch_step != est_step;
+  assign acc_behind_weights = wgt_active && (wgt_step <= est_step);
+  assign acc_write_meets_weight = wgt_line[EST_WEIGHT_DELAY - EST_ACC_DELAY - 1].valid;
+  assign est_request = (est_wait == 2'd0) && est_fetched
+                     && (est_copy || (est_accumulate && !acc_behind_weights && !acc_write_meets_weight));
 
   always_comb begin
     est_banks_free = 1'b1;
-    if (est_accumulate || est_copy) begin
-      est_banks_free = est_banks_free && !reserved[FE0 + 2] && !reserved[FE0 + 3] && !p0i_grant;
-    end
-    if (est_accumulate || est_weight) begin
-      est_banks_free = est_banks_free && !reserved[EST0] && !reserved[EST1] && !p0i_grant;
-    end
     if (est_accumulate) begin
-      est_banks_free = est_banks_free && !reserved[REF] && !copy_ahead;
+      est_banks_free = !reserved[REF] && !copy_ahead;
+      if (!est_first_block) begin
+        est_banks_free = est_banks_free && !reserved[EST0] && !reserved[EST1] && !p0i_grant && !wgt_grant;
+      end
     end
   end
 
@@ -491,7 +533,7 @@ module sched (
   assign fm_request = (fm_started || ((fwd_passes_written[fm_slot] == fm_pass) && !((fm_pass == 2'd1) && fwd_result_held[fm_slot])));
   assign fm_completion = fm_step;
   assign fm_pair_b = fm_pass == 2'd2;
-  assign fm_banks_free = fm_pair_b ? !(reserved[FE0 + 2] || reserved[FE0 + 3] || p0i_grant || (est_grant && (est_accumulate || est_copy)))
+  assign fm_banks_free = fm_pair_b ? !(reserved[FE0 + 2] || reserved[FE0 + 3] || p0i_grant || fetch_grant)
                                    : !(reserved[FE0 + 0] || reserved[FE0 + 1]);
 
   assign fm_grant = fm_request && fm_banks_free && !(fm_completion && (fwd_completion_q || (p0f_grant && p0f_completion)));
@@ -525,7 +567,6 @@ module sched (
   logic fm_last;
   logic im_last;
   logic eg_last;
-  logic est_last_step;
   logic accumulate_done;
   logic weights_done;
   logic copy_done;
@@ -543,7 +584,6 @@ module sched (
   assign fm_last = fm_grant && fm_completion && (fm_unit == 5'd31);
   assign im_last = im_grant && im_completion && (im_unit == 5'd31);
   assign eg_last = eg_grant && (eg_index == 6'd55);
-  assign est_last_step = est_grant && (est_index == 6'd63);
 
   assign accumulate_done = est_acc_write.valid && est_acc_write.last;
   assign weights_done = est_weight_write.valid && est_weight_write.last;
@@ -552,7 +592,7 @@ module sched (
   assign sequence_full = seq_count == (4'd1 << seq_log2n);
   assign retire_data = est_reach && (est_head_kind == KIND_DATA);
   assign withhold = est_decide && !weights_ready;
-  assign retire = retire_data || withhold || weights_done || copy_done || (accumulate_done && !sequence_full);
+  assign retire = retire_data || withhold || wgt_start || copy_done || (accumulate_done && !sequence_full);
   assign retired_next = retired_count + {7'd0, retire};
 
   // Configuration apply points
@@ -566,8 +606,9 @@ module sched (
     tag_reached = !ahead[7] || (retiring && (ahead == 8'hff));
   endfunction
 
-  assign mask_apply = mask_pending && tag_reached(retired_count, mask_tag, retire);
-  assign noise_apply = noise_pending && tag_reached(retired_count, noise_tag, retire);
+  // Mask and noise wait while a weight pass reads them.
+  assign mask_apply = mask_pending && tag_reached(retired_count, mask_tag, retire) && !wgt_active && !wgt_start;
+  assign noise_apply = noise_pending && tag_reached(retired_count, noise_tag, retire) && !wgt_active && !wgt_start;
   assign count_apply = count_pending && tag_reached(retired_count, count_tag, retire);
 
   assign fwd_result_next = fwd_result_count + {2'd0, fwd_wb1.valid && (fwd_wb1.unit == 5'd31) && (fwd_wb1.pass == 2'd3)};
@@ -614,6 +655,7 @@ module sched (
       p0f_block <= '0;
       p0f_unit <= '0;
       p0f_step <= '0;
+      p0f_bank <= 1'b0;
       fm_block <= '0;
       fm_pass <= 2'd1;
       fm_unit <= '0;
@@ -650,9 +692,10 @@ module sched (
       eg_block <= eg_block_next;
       eg_granted_q <= eg_grant;
 
-      // forward pass 0
+      // forward pass 0, whose capture bank alternates with the step
       if (p0f_grant) begin
         p0f_step <= p0f_step + 2'd1;
+        p0f_bank <= p0f_bank ^ !p0f_completion;
         if (p0f_completion) begin
           p0f_unit <= p0f_unit + 5'd1;
         end
@@ -676,7 +719,7 @@ module sched (
       for (int slot = 0; slot < 2; slot++) begin
         if (fm_grant && !fm_started && (fm_pass == 2'd1) && (fm_slot == slot[0])) begin
           fwd_result_held[slot] <= 1'b1;
-        end else if ((p0i_last && (p0i_forward_slot == slot[0])) || ((est_accumulate || est_copy) && est_last_step && (est_head_slot == slot[0]))) begin
+        end else if ((p0i_last && (p0i_forward_slot == slot[0])) || (fetch_grant && (fetch_index == 6'd63) && (est_head_slot == slot[0]))) begin
           fwd_result_held[slot] <= 1'b0;
         end
       end
@@ -769,7 +812,12 @@ module sched (
     if (!reset_n) begin
       est_mode <= EST_REACH;
       est_step <= '0;
+      est_fetch_step <= '0;
       est_wait <= '0;
+      wgt_active <= 1'b0;
+      wgt_step <= '0;
+      wgt_wait <= '0;
+      wgt_settle <= '0;
       retired_count <= '0;
       data_retired_count <= '0;
       est_loss_pending <= 1'b0;
@@ -789,20 +837,32 @@ module sched (
     end else begin
       retired_count <= retired_next;
 
+      // step, fetch and weight lanes
       if (est_grant) begin
         est_wait <= 2'd3;
-        est_step <= {1'b0, est_index} + 7'd1;
+        est_step <= est_step + 7'd1;
       end else if (est_wait != 2'd0) begin
         est_wait <= est_wait - 2'd1;
       end
+      if (fetch_grant) begin
+        est_fetch_step <= {1'b0, fetch_index} + 7'd1;
+      end
+      if (wgt_grant) begin
+        wgt_wait <= 2'd3;
+        wgt_step <= {1'b0, wgt_index} + 7'd1;
+      end else if (wgt_wait != 2'd0) begin
+        wgt_wait <= wgt_wait - 2'd1;
+      end
+      wgt_settle <= {wgt_settle[0], weights_done};
 
       // reaching the head block
       if (est_reach) begin
         case (est_head_kind)
           KIND_TRAINING: begin
             est_mode <= EST_ACCUMULATE;
-            if (!est_grant) begin
-              est_step <= '0;
+            est_step <= '0;
+            if (!fetch_grant) begin
+              est_fetch_step <= '0;
             end
             if (seq_open) begin
               seq_count <= seq_count + 4'd1;
@@ -816,8 +876,9 @@ module sched (
           end
           KIND_REFERENCE: begin
             est_mode <= EST_COPY;
-            if (!est_grant) begin
-              est_step <= '0;
+            est_step <= '0;
+            if (!fetch_grant) begin
+              est_fetch_step <= '0;
             end
             if (seq_open) begin
               seq_damaged <= 1'b1;
@@ -838,22 +899,22 @@ module sched (
       end else if (accumulate_done) begin
         est_mode <= EST_REACH;
       end
+      // The decided block retires at once. Its weights follow in the weight lane.
       if (est_decide) begin
+        est_mode <= EST_REACH;
+        seq_open <= 1'b0;
         if (weights_ready) begin
-          est_mode <= EST_WEIGHT;
-          if (!est_grant) begin
-            est_step <= '0;
+          wgt_active <= 1'b1;
+          if (!wgt_grant) begin
+            wgt_step <= '0;
           end
         end else begin
-          est_mode <= EST_REACH;
           est_loss_pending <= 1'b1;
-          seq_open <= 1'b0;
         end
       end
       if (weights_done) begin
-        est_mode <= EST_REACH;
+        wgt_active <= 1'b0;
         weights_valid <= 1'b1;
-        seq_open <= 1'b0;
       end
       if (copy_done) begin
         est_mode <= EST_REACH;
@@ -862,8 +923,8 @@ module sched (
 
       // configuration
       // Mask and noise load one cycle after their apply point. Only weight
-      // steps read them, long after, and the delay keeps the retirement out
-      // of the 256-bit load enable.
+      // steps read them, and a weight pass starts at least two cycles later,
+      // so the delay keeps the retirement out of the 256-bit load enable.
       mask_load <= mask_apply;
       noise_load <= noise_apply;
       if (mask_load) begin
@@ -884,7 +945,8 @@ module sched (
 
   writeback_t  fwd_entry;
   writeback_t  inv_entry;
-  est_write_t  est_entry;
+  est_write_t  acc_entry;
+  est_write_t  wgt_entry;
   copy_write_t copy_entry;
 
   always_comb begin
@@ -898,14 +960,17 @@ module sched (
     inv_entry.slot = (p0i_grant && p0i_completion) ? p0i_block[0] : im_slot;
     inv_entry.unit = (p0i_grant && p0i_completion) ? p0i_unit : im_unit;
 
-    est_entry.valid = est_grant && !est_copy;
-    est_entry.weight = est_weight;
-    est_entry.last = est_index == 6'd63;
-    est_entry.index = est_index;
+    acc_entry.valid = est_grant && est_accumulate;
+    acc_entry.last = est_step[5:0] == 6'd63;
+    acc_entry.index = est_step[5:0];
+
+    wgt_entry.valid = wgt_grant;
+    wgt_entry.last = wgt_index == 6'd63;
+    wgt_entry.index = wgt_index;
 
     copy_entry.valid = est_grant && est_copy;
-    copy_entry.last = est_index == 6'd63;
-    copy_entry.index = est_index;
+    copy_entry.last = est_step[5:0] == 6'd63;
+    copy_entry.index = est_step[5:0];
   end
 
   // Reservation lines
@@ -918,8 +983,11 @@ module sched (
       for (int stage = 0; stage <= L_INV; stage++) begin
         inv_line[stage] <= '0;
       end
+      for (int stage = 0; stage < EST_ACC_DELAY; stage++) begin
+        acc_line[stage] <= '0;
+      end
       for (int stage = 0; stage < EST_WEIGHT_DELAY; stage++) begin
-        est_line[stage] <= '0;
+        wgt_line[stage] <= '0;
       end
       for (int stage = 0; stage < COPY_DELAY + 3; stage++) begin
         copy_line[stage] <= '0;
@@ -931,8 +999,11 @@ module sched (
       for (int stage = 1; stage <= L_INV; stage++) begin
         inv_line[stage] <= inv_line[stage - 1];
       end
+      for (int stage = 1; stage < EST_ACC_DELAY; stage++) begin
+        acc_line[stage] <= acc_line[stage - 1];
+      end
       for (int stage = 1; stage < EST_WEIGHT_DELAY; stage++) begin
-        est_line[stage] <= est_line[stage - 1];
+        wgt_line[stage] <= wgt_line[stage - 1];
       end
       for (int stage = 1; stage < COPY_DELAY + 3; stage++) begin
         copy_line[stage] <= copy_line[stage - 1];
@@ -940,7 +1011,8 @@ module sched (
 
       fwd_line[0] <= fwd_entry;
       inv_line[0] <= inv_entry;
-      est_line[0] <= est_entry;
+      acc_line[0] <= acc_entry;
+      wgt_line[0] <= wgt_entry;
       copy_line[0] <= copy_entry;
     end
   end
@@ -992,9 +1064,9 @@ module sched (
       end else if (p0i_grant) begin
         bank_ce[FE0 + 2 + bank] = 1'b1;
         sram_addr[FE0 + 2 + bank] = {p0i_forward_slot, p0i_unit[0], p0i_unit[2], p0i_unit[1], p0i_unit[4], p0i_unit[3], p0i_step};
-      end else if (est_grant && (est_accumulate || est_copy)) begin
+      end else if (fetch_grant) begin
         bank_ce[FE0 + 2 + bank] = 1'b1;
-        sram_addr[FE0 + 2 + bank] = {est_head_slot, fout_address(est_index)};
+        sram_addr[FE0 + 2 + bank] = {est_head_slot, fout_address(fetch_index)};
       end else if (fm_grant && fm_pair_b) begin
         bank_ce[FE0 + 2 + bank] = 1'b1;
         sram_addr[FE0 + 2 + bank] = {fm_slot, middle_address(fm_pass, fm_step, fm_unit, bank[0])};
@@ -1037,9 +1109,12 @@ module sched (
       end else if (p0i_grant) begin
         bank_ce[EST0 + bank] = 1'b1;
         sram_addr[EST0 + bank] = {1'b1, p0i_step, p0i_unit};
-      end else if (est_grant && (est_accumulate || est_weight)) begin
+      end else if (wgt_grant) begin
         bank_ce[EST0 + bank] = 1'b1;
-        sram_addr[EST0 + bank] = {1'b0, est_index};
+        sram_addr[EST0 + bank] = {1'b0, wgt_index};
+      end else if (est_grant && est_accumulate && !est_first_block) begin
+        bank_ce[EST0 + bank] = 1'b1;
+        sram_addr[EST0 + bank] = {1'b0, est_step[5:0]};
       end
     end
 
@@ -1053,7 +1128,7 @@ module sched (
       ref_addr = ref_read_address;
     end else if (est_grant && est_accumulate) begin
       bank_ce[REF] = 1'b1;
-      ref_addr = {1'b0, est_index, 1'b0};
+      ref_addr = {1'b0, est_step[5:0], 1'b0};
     end
   end
 
@@ -1093,11 +1168,13 @@ module sched (
 
   typedef struct packed {
     logic       acc_valid;
-    logic       wgt_valid;
     logic       copy_valid;
     logic       first_step;
     logic       slot;
-    logic [5:0] index;
+    logic       wgt_valid;
+    logic       wgt_first_step;
+    logic [5:0] wgt_index;
+    logic       fetch_valid;
   } est_tag_t;
 
   typedef struct packed {
@@ -1112,6 +1189,7 @@ module sched (
     logic [3:0] wgt_mask;
     logic [23:0] noise_v;
     logic       copy_valid;
+    logic       fetch_valid;
   } est_out_t;
 
   engine_tag_t engine_tag;
@@ -1165,16 +1243,18 @@ module sched (
     engine_tag.eg_tuser = {data_loss[eg_data_slot], data_weights_valid[eg_data_slot]};
 
     est_tag.acc_valid = est_grant && est_accumulate;
-    est_tag.wgt_valid = est_grant && est_weight;
     est_tag.copy_valid = est_grant && est_copy;
-    est_tag.first_step = est_index == 6'd0;
+    est_tag.first_step = est_step[5:0] == 6'd0;
     est_tag.slot = est_head_slot;
-    est_tag.index = est_index;
+    est_tag.wgt_valid = wgt_grant;
+    est_tag.wgt_first_step = wgt_index == 6'd0;
+    est_tag.wgt_index = wgt_index;
+    est_tag.fetch_valid = fetch_grant;
   end
 
   // The block-level estimator fields are added one cycle after the grant,
   // once a sequence opened by this grant shows in its registers.
-  assign est_bin = {1'b0, est_tag_q.index, 1'b0};
+  assign est_bin = {1'b0, est_tag_q.wgt_index, 1'b0};
 
   always_comb begin
     est_out.acc_valid = est_tag_q.acc_valid;
@@ -1184,10 +1264,11 @@ module sched (
     est_out.acc_log2n = seq_log2n;
     est_out.acc_exp = !est_tag_q.acc_valid ? '0 : (est_tag_q.slot ? fwd_exp_result1 : fwd_exp_result0);
     est_out.wgt_valid = est_tag_q.wgt_valid;
-    est_out.wgt_first_step = est_tag_q.first_step;
+    est_out.wgt_first_step = est_tag_q.wgt_first_step;
     est_out.wgt_mask = {mask[est_bin + 8'd129], mask[est_bin + 8'd1], mask[est_bin + 8'd128], mask[est_bin]};
     est_out.noise_v = noise;
     est_out.copy_valid = est_tag_q.copy_valid;
+    est_out.fetch_valid = est_tag_q.fetch_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -1249,6 +1330,8 @@ module sched (
   assign wgt_mask = est_out_q2.wgt_mask;
   assign noise_v = est_out_q2.noise_v;
   assign copy_valid = est_out_q2.copy_valid;
+  assign fetch_valid = est_out_q2.fetch_valid;
+  assign est_write_weight = est_weight_write.valid;
 
   // Checks
 
@@ -1265,10 +1348,10 @@ module sched (
     end
     for (int bank = 0; bank < 2; bank++) begin
       granted_twice[FE0 + bank] = reserved[FE0 + bank] && fm_grant && !fm_pair_b;
-      granted_twice[FE0 + 2 + bank] = (int'(reserved[FE0 + 2 + bank]) + int'(p0i_grant) + int'(est_grant && (est_accumulate || est_copy)) + int'(fm_grant && fm_pair_b)) > 1;
+      granted_twice[FE0 + 2 + bank] = (int'(reserved[FE0 + 2 + bank]) + int'(p0i_grant) + int'(fetch_grant) + int'(fm_grant && fm_pair_b)) > 1;
       granted_twice[IE0 + bank] = reserved[IE0 + bank] && im_grant && !im_pair_b;
       granted_twice[IE0 + 2 + bank] = (int'(reserved[IE0 + 2 + bank]) + int'(eg_grant) + int'(im_grant && im_pair_b)) > 1;
-      granted_twice[EST0 + bank] = (int'(reserved[EST0 + bank]) + int'(p0i_grant) + int'(est_grant && (est_accumulate || est_weight))) > 1;
+      granted_twice[EST0 + bank] = (int'(reserved[EST0 + bank]) + int'(p0i_grant) + int'(wgt_grant) + int'(est_grant && est_accumulate && !est_first_block)) > 1;
     end
     granted_twice[REF] = (int'(copy_write_valid) + int'(ref_read_reserved) + int'(est_grant && est_accumulate)) > 1;
 
@@ -1282,7 +1365,7 @@ module sched (
         fwd_barrier_ok = 1'b0;
       end
       if (entry.valid && (entry.pass == 2'd3)
-          && ((p0i_grant && (entry.slot == p0i_forward_slot)) || (est_grant && (est_accumulate || est_copy) && (entry.slot == est_head_slot)))) begin
+          && ((p0i_grant && (entry.slot == p0i_forward_slot)) || (fetch_grant && (entry.slot == est_head_slot)))) begin
         fwd_result_ok = 1'b0;
       end
     end

@@ -28,6 +28,9 @@ set_dont_use $::env(DONT_USE)
 # scan_en stays free in the flow, so that its net gets a buffer tree and the shift paths their
 # repair. Sign-off holds it by case analysis in the functional mode.
 unset_case_analysis [get_ports scan_en]
+# scan_en is a constant in the functional mode, and sign-off times it against the shift clock, so
+# its setup paths at the core period are left out of repair. Its hold paths stay in.
+set_false_path -setup -from [get_ports scan_en]
 
 # port buffers
 # buffer_ports skips inputs under case analysis, so scan_mode gets its buffer by hand.
