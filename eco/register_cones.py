@@ -305,7 +305,7 @@ def main():
     # only unpaired registers, say) are tried in every order, if there are few of them.
     unpaired_eco = sorted(set(eco.registers) - set(alias) - set(new))
     unpaired_base = sorted(set(base.registers) - set(alias.values()))
-    if unpaired_eco and len(unpaired_eco) == len(unpaired_base) and len(unpaired_eco) <= 4:
+    if unpaired_eco and len(unpaired_eco) == len(unpaired_base) and len(unpaired_eco) <= 6:
         for order in itertools.permutations(unpaired_base):
             trial = dict(alias, **dict(zip(unpaired_eco, order)))
             if not compare(trial, 0)[1]:
