@@ -1,10 +1,11 @@
 # Scan chain stitching by location, after placement
 
 # Follows a net back through buffers and inverters to the pin or port that drives it. Returns
-# {kind object inversions}, where kind is port, pin or open.
+# {kind object inversions}, where kind is port, pin or open. Placement repair buffers scan_en
+# as a chain of more than 20 buffers across the die, so the walk goes up to 64 cells deep.
 proc scan_trace {net} {
     set inversions 0
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
             return [list open "" $inversions]
         }
