@@ -27,7 +27,8 @@ eco-registers: eco-synth synth
 # Netlist patch against the base synthesis, proven equivalent to the ECO synthesis. The copy in
 # eco/ is the one that the physical ECO applies, so it must equal the proven one.
 ECO_PATCH_DIR = $(ECO_BUILD)/netlist_patch
-ECO_PROOF_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_,$(lib)),$(if $(findstring _SEQ_,$(lib)),,$(lib))))
+# Synthesis maps to LVT and RVT cells, so the proof reads both flavours' combinational libraries.
+ECO_PROOF_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring asap7sc7p5t_,$(lib)),$(if $(findstring _SEQ_,$(lib)),,$(if $(findstring _SLVT_,$(lib)),,$(lib)))))
 
 eco-patch: eco-registers
 	$(PYTHON_EXE) eco/compute_patch.py $(BUILD_DIR)/synth/synth.v $(ECO_BUILD)/synth/synth.v --renames $(ECO_BUILD)/synth/register_cones.rpt --out $(ECO_PATCH_DIR)
@@ -68,6 +69,11 @@ eco-check: eco-views
 	ECO_DB=$(ECO_BUILD)/layout/final.odb BASE_DB=$(BUILD_DIR)/eco/final.odb \
 	  $(OPENROAD) flow/check/eco_frozen.tcl 2>&1 | tee $(ECO_BUILD)/layout/eco_frozen.rpt || failed=1; \
 	exit $$failed
+
+# SRAM grant traces of the patched RTL against the model with the change order's rule
+.PHONY: eco-grants
+eco-grants: eco-rtl
+	WORK=build/grants_eco RTL=$(ECO_BUILD)/rtl CASES=tests/cases_eco MODEL_FLAGS=--change-order bash tests/grants/run.sh
 
 # four-state reset check on the patched RTL with the ECO revision's reset case
 eco-fourstate: eco-rtl
