@@ -121,7 +121,7 @@ include model/cases_eco.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model cases bench mutants coverage fourstate scan-sim eco-scan-sim signoff ci
+.PHONY: model cases bench mutants coverage fourstate grants scan-sim eco-scan-sim signoff ci
 
 model:
 	cd model && python3 albite_model.py selftest
@@ -141,6 +141,10 @@ coverage:
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# SRAM grant traces of the RTL against the model's, every case of each revision
+grants:
+	bash tests/grants/run.sh
 
 scan-sim: eco
 	bash tests/scan/run.sh $(BUILD_DIR)/eco/final.v $(BUILD_DIR)/cts/chains.txt
@@ -165,6 +169,8 @@ signoff: gds views
 	WORK=build/scan_sim_eco bash tests/scan/run.sh $(ECO_BUILD)/layout/final.v $(ECO_BUILD)/layout/chains.txt > build/scan_sim_eco.log 2>&1 & scan_eco=$$!; \
 	bash tests/fourstate/run.sh || failed=1; \
 	$(MAKE) --no-print-directory eco-fourstate || failed=1; \
+	bash tests/grants/run.sh || failed=1; \
+	$(MAKE) --no-print-directory eco-grants || failed=1; \
 	wait $$scan || failed=1; cat build/scan_sim.log; \
 	wait $$scan_eco || failed=1; cat build/scan_sim_eco.log; \
 	$(MAKE) --no-print-directory recovery-report || failed=1; \

@@ -1,6 +1,6 @@
 --- a/rtl/sched.sv
 +++ b/rtl/sched.sv
-@@ -378,7 +378,21 @@
+@@ -385,7 +385,21 @@
    assign p0f_completion = p0f_step == 2'd3;
    assign p0f_kind = slot_kind[p0f_slot];
  
@@ -23,7 +23,7 @@
  
    // Grant buffer
    // A netlist change of the pass-0 grant needs one net that every reader takes, so the grant is
-@@ -388,15 +402,23 @@
+@@ -395,15 +409,23 @@
      .Y(p0f_grant)
    );
  
@@ -50,7 +50,7 @@
    // Inverse pass-0 request
  
    logic       p0i_started;
-@@ -1336,6 +1358,8 @@
+@@ -1354,6 +1376,8 @@
    // Checks
  
    logic [12:0] granted_twice;
@@ -59,7 +59,7 @@
    logic        fwd_barrier_ok;
    logic        inv_barrier_ok;
    logic        fwd_result_ok;
-@@ -1355,6 +1379,12 @@
+@@ -1373,6 +1397,12 @@
      end
      granted_twice[REF] = (int'(copy_write_valid) + int'(ref_read_reserved) + int'(est_grant && est_accumulate)) > 1;
  
@@ -72,7 +72,7 @@
      // no middle-pass read while the previous pass of its slot still writes back
      fwd_barrier_ok = 1'b1;
      fwd_result_ok = 1'b1;
-@@ -1391,6 +1421,9 @@
+@@ -1409,6 +1439,9 @@
        ref_reservations_never_meet: assert (!(copy_write_valid && ref_read_reserved));
        pass_barrier: assert (fwd_barrier_ok && inv_barrier_ok && fwd_result_ok && inv_result_ok);
        est_word_pairs: assert ((sram_ce[EST0] == sram_ce[EST1]) && (sram_we[EST0] == sram_we[EST1]) && (sram_addr[EST0] == sram_addr[EST1]));

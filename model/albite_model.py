@@ -20,7 +20,7 @@ EST_ACC_DELAY = 15
 EST_WEIGHT_DELAY = 33
 COPY_DELAY = 4
 EGRESS_DELAY = 7
-FETCH_DEPTH = 4
+FETCH_DEPTH = 8
 
 # Grant trace: one line per cycle, the cycle and then, for every bank in
 # this order, "-" or requestor:R|W:address. Requestors: cw capture write,
@@ -409,9 +409,6 @@ class Model:
             block = self.data_blocks[lane.index]
             if block.retired is None or block.retired >= t:
                 return None
-            # Data blocks after a sequence end wait for its weights.
-            if self.weight_active(t):
-                return None
             if lane.index >= 2:
                 older = self.data_blocks[lane.index - 2]
                 if older.inverse_last_read[3] is None or older.inverse_last_read[3] >= t:
@@ -431,6 +428,13 @@ class Model:
         for bank, low_bin in enumerate(bins):
             accesses.append(("est%d" % bank, 64 + (low_bin >> 1), None))
         completion = lane.step == 1
+        # During a weight pass a read waits for the write of its weight word
+        # in an earlier cycle.
+        if self.weight_active(t):
+            index = 2 * lane.unit + lane.step
+            written = self.weight_pass["written"] - (1 if self.weight_pass["written_cycle"] == t else 0)
+            if written <= index:
+                return None
 
         def on_grant(cycle, values):
             # The block keeps weights-valid, e_acc and F from its first
@@ -676,7 +680,11 @@ class Model:
             ready = self.reference_valid and self.mask_applied and self.noise_applied and not sequence["damaged"]
             if ready:
                 sequence["fraction"] = nm.weight_fraction_bits(sequence["largest"])
-                self.weight_pass = {"sequence": sequence, "step": 0, "last_grant": -100, "done": None}
+                # Data blocks after the sequence read each weight word once
+                # it is written, so weights-valid is set now.
+                self.weight_pass = {"sequence": sequence, "step": 0, "last_grant": -100, "done": None, "written": 0, "written_cycle": -1}
+                self.weights_valid = True
+                self.events.append((t, "weights valid"))
                 self.sequence = None
                 self.retire(self.estimator_block, t)
             else:
@@ -709,7 +717,7 @@ class Model:
             return None
         block = self.estimator_block
         step = self.fetch_step
-        accesses = [("fe%d" % (2 + bank), block.slot * 64 + local, None) for bank, local in estimator_words(2 * step)]
+        accesses = [("fe%d" % (2 + bank), block.slot * 64 + local, None) for bank, local in estimator_words(2 * step_word(step))]
 
         def on_grant(cycle, values):
             self.check_barrier(block.forward_last_writeback[3], cycle, "the estimator reads the forward result")
@@ -733,7 +741,7 @@ class Model:
             return None
         block = self.estimator_block
         step = self.estimator_step
-        first_bin = 2 * step
+        first_bin = 2 * step_word(step)
         last_step = step == 63
         fout_words = [nm.unpack_word(value) for value in self.fetched[0][1]]
 
@@ -820,7 +828,7 @@ class Model:
         if t < weight_pass["last_grant"] + 4:
             return None
         step = weight_pass["step"]
-        first_bin = 2 * step
+        first_bin = 2 * step_word(step)
         last_step = step == 63
         sequence = weight_pass["sequence"]
         accesses = [("est0", first_bin >> 1, None), ("est1", first_bin >> 1, None)]
@@ -837,7 +845,7 @@ class Model:
                     occupied = (self.mask >> frequency) & 1
                     halves.append(nm.weight(accumulators[half], sequence["exponent"], sequence["fraction"], self.noise, occupied))
                 word = nm.pack_word(halves[0], halves[1])
-                done = self.weights_done if (last_step and bank == 1) else None
+                done = self.weights_done if (last_step and bank == 1) else (self.weight_written if bank == 1 else None)
                 self.reserve(cycle + EST_WEIGHT_DELAY, "est%d" % bank, 64 + (first_bin >> 1), "ewr", (lambda w=word: w), done)
             weight_pass["last_grant"] = cycle
             weight_pass["step"] += 1
@@ -856,9 +864,13 @@ class Model:
         else:
             self.retire(self.estimator_block, cycle)
 
+    def weight_written(self, cycle):
+        self.weight_pass["written"] += 1
+        self.weight_pass["written_cycle"] = cycle
+
     def weights_done(self, cycle):
-        self.weights_valid = True
-        self.events.append((cycle, "weights valid"))
+        self.weight_written(cycle)
+        self.events.append((cycle, "weights written"))
         self.weight_pass["done"] = cycle
 
     def copy_done(self, cycle):
@@ -1070,6 +1082,12 @@ class Model:
             else:
                 self.log2_count = value
             self.shadow[register] = None
+
+
+def step_word(step):
+    """Word of bins f and f+128 (f = 2 * word) that estimator step s takes. The steps go in the
+    order in which inverse pass 0 reads the weights, so a data block can follow a weight pass."""
+    return 32 * (step & 1) + (step >> 1)
 
 
 def block_slot(engine, block):

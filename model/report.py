@@ -194,8 +194,8 @@ def report(grants_path=None):
         if lost_after is not None:
             lines.append("    first loss after %d data blocks" % lost_after)
         lines.append("    estimator cycles per training block %s" % " ".join(str(x) for x in spans))
-    lines.append("  (estimator cycles run from the forward result's last write-back to retirement; the last")
-    lines.append("  block of a sequence includes the weight steps)")
+    lines.append("  (estimator cycles run from the forward result's last write-back to retirement; the weight")
+    lines.append("  steps of a sequence run in their own lane after its last block retires)")
 
     # bursts
     lines.append("")
@@ -213,9 +213,8 @@ def report(grants_path=None):
                     group, "change order" if change_order else "base", "after %d idle" % gap if gap else "after training",
                     len(output_blocks(burst_model)), len(losses(burst_model)), burst_model.lost_beats,
                     burst_model.largest_capture_wait, rate, max(latencies(burst_model))))
-    lines.append("  Right after training, a single burst meets forward pass 0 of the last training block, which")
-    lines.append("  under the base rule costs a beat, and the second block of a pair finds its capture slot still")
-    lines.append("  held by that block. Pairs under the base rule lose a beat in every pair.")
+    lines.append("  A burst's beats alternate between the capture banks in runs of 32, as the reads of forward")
+    lines.append("  pass 0 do, and both capture rules take these streams alike.")
 
     # numerics
     lines.append("")

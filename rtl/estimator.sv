@@ -1,5 +1,5 @@
 // Channel estimator. The FOUT words of bins f, f+128, f+1 and f+129 arrive ahead of
-// their step and wait in a four-entry queue. An accumulate step takes them from the
+// their step and wait in an eight-entry queue. An accumulate step takes them from the
 // queue in its data cycle, a weight step brings its est words, and the bins enter the
 // accumulate or the weight lane one a cycle, which works because sched spaces the steps
 // of each lane at least four cycles apart. Each lane shifts its results into a four-bin
@@ -118,10 +118,13 @@ module estimator (
   );
 
   // FOUT queue, written in the data cycle of a fetch and read in that of its step
-  logic [3:0][127:0] fetch_queue;
-  logic [1:0]        fetch_write;
-  logic [1:0]        fetch_read;
-  logic [127:0]      fout_words;
+  localparam int FETCH_DEPTH = 8;
+  localparam int FETCH_BITS = $clog2(FETCH_DEPTH);
+
+  logic [FETCH_DEPTH-1:0][127:0] fetch_queue;
+  logic [FETCH_BITS-1:0]         fetch_write;
+  logic [FETCH_BITS-1:0]         fetch_read;
+  logic [127:0]                  fout_words;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -129,20 +132,20 @@ module estimator (
       fetch_read <= '0;
     end else begin
       if (fetch_valid) begin
-        fetch_write <= fetch_write + 2'd1;
+        fetch_write <= fetch_write + 1'b1;
       end
       if (step_valid) begin
-        fetch_read <= fetch_read + 2'd1;
+        fetch_read <= fetch_read + 1'b1;
       end
     end
   end
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_fetch_queue
+  for (genvar entry = 0; entry < FETCH_DEPTH; entry++) begin : g_fetch_queue
     logic entry_clk;
 
     clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (fetch_valid && (fetch_write == 2'(entry))),
+      .enable     (fetch_valid && (fetch_write == FETCH_BITS'(entry))),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

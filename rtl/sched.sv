@@ -115,7 +115,7 @@ module sched (
   localparam logic [1:0] KIND_TRAINING = 2'd1;
   localparam logic [1:0] KIND_REFERENCE = 2'd2;
 
-  localparam int FETCH_DEPTH = 4;
+  localparam int FETCH_DEPTH = 8;
 
   typedef enum logic [1:0] {
     EST_REACH,
@@ -160,6 +160,12 @@ module sched (
       2'd2: middle_address = {unit[4:3], step, unit[2] ^ bank, unit[1:0]};
       default: middle_address = {unit[4:1], step, unit[0] ^ bank};
     endcase
+  endfunction
+
+  // Estimator steps go in the order in which inverse pass 0 reads the weights, step s taking the
+  // words of bins f and f+128, f = 2 * word.
+  function automatic logic [5:0] step_word(input logic [5:0] step);
+    step_word = {step[0], step[5:1]};
   endfunction
 
   // FOUT word of bins f and f+1, f = 2 * index
@@ -229,6 +235,7 @@ module sched (
   logic [1:0]  est_wait;
   logic        wgt_active;
   logic [6:0]  wgt_step;
+  logic [6:0]  wgt_written;
   logic [1:0]  wgt_wait;
   logic [1:0]  wgt_settle;
   logic [7:0]  retired_count;
@@ -406,8 +413,12 @@ module sched (
   logic       p0i_forward_slot;
 
   assign p0i_started = (p0i_unit != '0) || p0i_step;
-  // A data block after a sequence end starts once that sequence's weights are written.
-  assign p0i_request = p0i_started || (p0i_order_ready && !wgt_active);
+  // During a weight pass a read waits until its weight word was written in an earlier cycle. The
+  // weight steps go in this lane's read order, so a data block can follow the pass.
+  logic p0i_weight_ready;
+
+  assign p0i_weight_ready = !wgt_active || ({1'b0, p0i_unit, p0i_step} < wgt_written);
+  assign p0i_request = p0i_weight_ready && (p0i_started || p0i_order_ready);
   assign p0i_completion = p0i_step;
   assign p0i_forward_slot = data_forward_slot[p0i_block];
 
@@ -816,6 +827,7 @@ module sched (
       est_wait <= '0;
       wgt_active <= 1'b0;
       wgt_step <= '0;
+      wgt_written <= '0;
       wgt_wait <= '0;
       wgt_settle <= '0;
       retired_count <= '0;
@@ -854,6 +866,11 @@ module sched (
         wgt_wait <= wgt_wait - 2'd1;
       end
       wgt_settle <= {wgt_settle[0], weights_done};
+      if (wgt_start) begin
+        wgt_written <= '0;
+      end else if (est_weight_write.valid) begin
+        wgt_written <= wgt_written + 7'd1;
+      end
 
       // reaching the head block
       if (est_reach) begin
@@ -899,12 +916,14 @@ module sched (
       end else if (accumulate_done) begin
         est_mode <= EST_REACH;
       end
-      // The decided block retires at once. Its weights follow in the weight lane.
+      // The decided block retires at once. Its weights follow in the weight lane, and data
+      // blocks after it read each weight word once it is written, so weights-valid is set now.
       if (est_decide) begin
         est_mode <= EST_REACH;
         seq_open <= 1'b0;
         if (weights_ready) begin
           wgt_active <= 1'b1;
+          weights_valid <= 1'b1;
           if (!wgt_grant) begin
             wgt_step <= '0;
           end
@@ -914,7 +933,6 @@ module sched (
       end
       if (weights_done) begin
         wgt_active <= 1'b0;
-        weights_valid <= 1'b1;
       end
       if (copy_done) begin
         est_mode <= EST_REACH;
@@ -962,15 +980,15 @@ module sched (
 
     acc_entry.valid = est_grant && est_accumulate;
     acc_entry.last = est_step[5:0] == 6'd63;
-    acc_entry.index = est_step[5:0];
+    acc_entry.index = step_word(est_step[5:0]);
 
     wgt_entry.valid = wgt_grant;
     wgt_entry.last = wgt_index == 6'd63;
-    wgt_entry.index = wgt_index;
+    wgt_entry.index = step_word(wgt_index);
 
     copy_entry.valid = est_grant && est_copy;
     copy_entry.last = est_step[5:0] == 6'd63;
-    copy_entry.index = est_step[5:0];
+    copy_entry.index = step_word(est_step[5:0]);
   end
 
   // Reservation lines
@@ -1066,7 +1084,7 @@ module sched (
         sram_addr[FE0 + 2 + bank] = {p0i_forward_slot, p0i_unit[0], p0i_unit[2], p0i_unit[1], p0i_unit[4], p0i_unit[3], p0i_step};
       end else if (fetch_grant) begin
         bank_ce[FE0 + 2 + bank] = 1'b1;
-        sram_addr[FE0 + 2 + bank] = {est_head_slot, fout_address(fetch_index)};
+        sram_addr[FE0 + 2 + bank] = {est_head_slot, fout_address(step_word(fetch_index))};
       end else if (fm_grant && fm_pair_b) begin
         bank_ce[FE0 + 2 + bank] = 1'b1;
         sram_addr[FE0 + 2 + bank] = {fm_slot, middle_address(fm_pass, fm_step, fm_unit, bank[0])};
@@ -1111,10 +1129,10 @@ module sched (
         sram_addr[EST0 + bank] = {1'b1, p0i_step, p0i_unit};
       end else if (wgt_grant) begin
         bank_ce[EST0 + bank] = 1'b1;
-        sram_addr[EST0 + bank] = {1'b0, wgt_index};
+        sram_addr[EST0 + bank] = {1'b0, step_word(wgt_index)};
       end else if (est_grant && est_accumulate && !est_first_block) begin
         bank_ce[EST0 + bank] = 1'b1;
-        sram_addr[EST0 + bank] = {1'b0, est_step[5:0]};
+        sram_addr[EST0 + bank] = {1'b0, step_word(est_step[5:0])};
       end
     end
 
@@ -1128,7 +1146,7 @@ module sched (
       ref_addr = ref_read_address;
     end else if (est_grant && est_accumulate) begin
       bank_ce[REF] = 1'b1;
-      ref_addr = {1'b0, est_step[5:0], 1'b0};
+      ref_addr = {1'b0, step_word(est_step[5:0]), 1'b0};
     end
   end
 
@@ -1173,7 +1191,7 @@ module sched (
     logic       slot;
     logic       wgt_valid;
     logic       wgt_first_step;
-    logic [5:0] wgt_index;
+    logic [5:0] wgt_word;
     logic       fetch_valid;
   } est_tag_t;
 
@@ -1248,13 +1266,13 @@ module sched (
     est_tag.slot = est_head_slot;
     est_tag.wgt_valid = wgt_grant;
     est_tag.wgt_first_step = wgt_index == 6'd0;
-    est_tag.wgt_index = wgt_index;
+    est_tag.wgt_word = step_word(wgt_index);
     est_tag.fetch_valid = fetch_grant;
   end
 
   // The block-level estimator fields are added one cycle after the grant,
   // once a sequence opened by this grant shows in its registers.
-  assign est_bin = {1'b0, est_tag_q.wgt_index, 1'b0};
+  assign est_bin = {1'b0, est_tag_q.wgt_word, 1'b0};
 
   always_comb begin
     est_out.acc_valid = est_tag_q.acc_valid;
