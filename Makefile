@@ -203,9 +203,13 @@ recovery-report:
 ci:
 	$(MAKE) -j2 ci-rtl ci-flow
 
+# The ECO revision's bench runs on the patched copy, so a base edit that the patch no longer
+# applies to stops CI here instead of in make signoff.
 ci-rtl:
+	$(MAKE) eco-rtl
 	cd model && python3 albite_model.py selftest
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 	bash tests/fourstate/run.sh
 
 ci-flow:
