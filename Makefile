@@ -209,8 +209,10 @@ ci-rtl:
 	$(MAKE) eco-rtl
 	cd model && python3 albite_model.py selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 	bash tests/fourstate/run.sh
+	bash tests/grants/run.sh
+	$(MAKE) eco-grants
 
 ci-flow:
 	$(MAKE) place
