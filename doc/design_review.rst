@@ -6,8 +6,9 @@ began, and every fault below was shown with a concrete case. R1 to R15
 came from that review. R16 to R20 were found in a second reading of the
 plan against its ordering and numeric rules, and their fixes are now in
 Microarchitecture. E1 to E5 came from a reading of the change order and
-its scripts, and P1 to P5 from a reading of the power and area recovery
-plan of release 1.1. The covering tests are runs of the top-level
+its scripts, P1 to P5 from a reading of the power and area recovery
+plan of release 1.1, and L1 to L6 from a reading of the plan's change
+for training and references close together at line rate. The covering tests are runs of the top-level
 testbench (``workload``, ``latency``, ``config``, ``reset``,
 ``framing``, ``numeric``, ``order`` and ``burst``, with cases generated
 by the reference model), the four-state simulation after reset, runs of
@@ -425,3 +426,72 @@ Specification now carries that figure as the planned size.
        pass 0 starts, and shows when that start falls in the one cycle
        where egress refuses the first pass-2 read of the block before.
        The plan extends the ``pairs`` case (README, Open).
+   * - L1
+     - Training and data blocks alternating with N = 1 at 320 cycles a
+       block lose a frame after about 46 blocks. A data block after a
+       sequence end waits for the whole weight pass before inverse pass
+       0, block j+2's forward pass 1 waits for that read, and a training
+       block needs up to 399 cycles in the estimator because a
+       four-step fetch queue cannot cover three 64-cycle losses of fe
+       pair B. The loop takes 1,314 cycles against 1,280 for four blocks.
+     - serious
+     - The estimator's steps go in the equalizer's weight order, inverse
+       pass 0 follows the weight lane word by word, weights-valid is set
+       at the decision, and the fetch queue holds eight steps. In the
+       model the alternation, two training blocks per data block and
+       five pairs per reference hold down to 308 cycles a block.
+     - model runs of these streams at 320 to 300 cycles; grant traces of
+       the RTL on them (tests/grants); testbench cases
+     - passed (model and grant traces); testbench: see Status of the cases
+   * - L2
+     - An accumulate step of a new sequence's first block can be
+       granted in the cycle whose A+15 holds a weight write, two
+       reserved writes to one ``est`` bank.
+     - serious
+     - The step lane refuses such a step (Microarchitecture, Units of
+       work and Ordering and hazards); the model and the RTL did so
+       already, and the plan now states it.
+     - ``est_writes_never_meet`` assertion in every bench run; grant
+       traces
+     - passed
+   * - L3
+     - With beats interleaved over the capture banks the ECO revision's
+       wait rule can never act: pass 0 never reads one bank three cycles
+       running, so a head at count 2 finds its bank free.
+     - moderate
+     - No change. The interleave is what keeps pass 0 at full speed
+       with evenly spaced beats in the ECO revision; with beat parity as
+       the bank and every other part of the change, the ECO revision
+       still loses a frame in T x8, D x4, T x16, D x12 (N = 8) and in
+       sequences of eight alternating with four data blocks (model). The ECO revision keeps the
+       rule as the change order gives it and behaves as the base. Mutants
+       of the rule's grant term are equivalent mutants.
+     - model runs of both revisions on the same streams; ECO bench
+     - accepted, stated in Interface, Change order
+   * - L4
+     - The plan names one ``e_acc`` where three are live: the open
+       sequence's, the weight lane's and each data block's for egress.
+     - moderate
+     - The weight lane uses the decided sequence's exponents and each
+       data block keeps ``e_acc``, F and its forward exponent from its
+       first inverse pass-0 read to the end of egress, as the RTL and
+       the model already did; the plan now says so.
+     - ``numeric`` and ``config`` cases (weights of different scales)
+     - passed
+   * - L5
+     - A weight pass can take longer than 288 cycles when accumulator
+       writes and equalizer reads refuse its reads, which the pending
+       bound did not count.
+     - minor
+     - The bound counts up to 672 cycles a weight pass and is now 11,200
+       cycles (Interface, Longest pending time).
+     - derivation
+     - done
+   * - L6
+     - Figures of the Specification (cells, flops, chains, grant-loop
+       slack) describe the design before the change.
+     - minor
+     - Re-measured on the new layout.
+     - the layout run of the change
+     - see the run record
+

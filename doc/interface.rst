@@ -251,6 +251,9 @@ a turn. A block frame, or a packet with kind 4 in its header, takes its
 slot at its first beat. If the block still in that slot has not
 finished being read by the forward transform, the whole new frame is
 lost. A lost frame is dropped at its ``tlast`` and flagged (see Flags and losses).
+A packet with kind 4 takes its slot whatever its length field, so one
+that finds its slot held is lost, not rejected, and damages an open
+sequence.
 
 Output blocks
 -------------
@@ -341,16 +344,17 @@ Configuration
      - 0
      - needed for weights to be written
    * - weights-valid
-     - writing weights
+     - a sequence decided with its weights written
      - 0
      - read by each data block's equalization
 
 A valid mask, noise or training-count packet is held as a pending value
 with a tag, the number of blocks accepted before its ``tlast``. The
 pending value is applied when the estimator has retired that many
-blocks, and it is then cleared. As a result, a packet acts on every
-block accepted after it and on no block accepted before it, however
-far the pipeline is behind. The order of packets for different
+blocks, and it is then cleared. A mask or noise value also waits while
+the weights of a sequence are being written. As a result, a packet acts
+on every block accepted after it and on no block accepted before it,
+however far the pipeline is behind. The order of packets for different
 registers is free. A packet for a register that still has a pending
 value is rejected and flagged, and the pending value stays as it was, so
 a host that sends two packets for one register must leave the time
@@ -377,15 +381,18 @@ Longest pending time
 A pending value waits until the estimator has retired every block
 accepted before its packet. In normal operation that is short. A lone
 data block, for instance, is retired 376 cycles after its last beat, and
-a packet that follows it applies then. The bound below is for the worst
-case, and it is the time a host must allow before it sends a second
-packet for the same register.
+a packet that follows it applies then. A packet is checked in the cycle
+after its ``tlast``, after any value applied in that cycle, so a second
+packet for the register is accepted from a ``tlast`` 375 cycles after
+the block's last beat. The bound below is for the worst case, and it is
+the time a host must allow before it sends a second packet for the same
+register.
 
 We first bound how many accepted blocks can be waiting for the
 estimator. Let r be the oldest block not yet retired. Block r+2 can
 start forward pass 1 only after r's forward result has been read for the
 last time. For a training block that ends a sequence, that read comes
-before r is retired, while r waits for the sequence to end. Block r+3
+before r is retired, while r waits for its sequence to be decided. Block r+3
 needs r+1's result to have been read, and r+1 is not reached before r
 is retired, so r+3 stops after pass 0. Block r+4 can finish pass 0, r+5
 waits in capture for the last pass-3 read of r+3, and r+6 holds the
@@ -395,18 +402,24 @@ forward results (r+1, r+2), two blocks after pass 0 (r+3, r+4) and two
 in capture (r+5, r+6).
 
 Next, the time that each stage can take, with the pipeline constants of
-Microarchitecture, Cycles and pipeline constants. The estimator issues
-at most one step every four cycles, 64 steps a block. A training block
-that ends a sequence costs it 554 cycles: 64 accumulate steps (252 +
-EST_ACC_DELAY 15 + 1 = 268) and 64 weight steps (252 + EST_WEIGHT_DELAY
-33 + 1 = 286). Before its weight steps, a sequence end can wait 674
-cycles for earlier data blocks: the inverse passes 1 to 3 of the data
-block two ahead (3 × 81), the egress reads that they wait for (111), the
-inverse first pass of two data blocks (64 + 128), and forward
-write-backs that refuse those reads (128). The second of those first
-passes can take 128 cycles, because it shares the inverse engine's
-completions with passes 1 to 3 of the first under the completion rule
-of Microarchitecture, Scheduler, Priority.
+Microarchitecture, Cycles and pipeline constants. The estimator's step
+lane issues at most one step every four cycles, 64 steps a block, so a
+training block costs it 268 cycles (252 + EST_ACC_DELAY 15 + 1). The 64
+weight steps of a sequence run in the weight lane after the sequence end
+has retired. They take 288 cycles (252 + EST_WEIGHT_DELAY 33 + 1, and two
+more before the next decision), and up to 384 more when their reads are
+refused: by the accumulator writes of at most two blocks, each of which
+costs the lane two cycles (2 × 64 × 2), and by the equalizer reads of at
+most two data blocks (2 × 64). That is 672 cycles for a weight pass. A
+sequence end is decided only after the previous weight pass and after
+earlier data blocks have read their weights, which can take 674 cycles:
+the inverse passes 1 to
+3 of the data block two ahead (3 × 81), the egress reads that they wait
+for (111), the inverse first pass of two data blocks (64 + 128), and
+forward write-backs that refuse those reads (128). The second of those
+first passes can take 128 cycles, because it shares the inverse
+engine's completions with passes 1 to 3 of the first under the
+completion rule of Microarchitecture, Scheduler, Priority.
 
 .. list-table::
    :header-rows: 1
@@ -424,22 +437,28 @@ of Microarchitecture, Scheduler, Priority.
      - 1,920
      - at most six, at the planned interval of 320 cycles
    * - estimator work and sequence-end waits
-     - 4,915
+     - 6,459
      - worst order of the seven blocks, training and data alternating
-       from r on with N = 1: four sequence ends at 554 + 674, three
-       data blocks at 1
+       from r on with N = 1: four sequence ends at 268 + 672 + 674,
+       three data blocks at 1
    * - estimator reads refused
      - 1,472
      - forward passes 1 and 3 write the forward result banks for 64
        cycles each (7 × 128), and the inverse first pass reads them for
        64 cycles per data block, the seven and two before them (9 × 64)
+   * - accumulate steps refused by weight writes
+     - 256
+     - one cycle per weight step, four sequences (4 × 64)
+   * - the last weight pass, which a mask or noise value waits for
+     - 672
+     - as above
    * - total
-     - 8,682
+     - 11,154
      -
 
 The bound adds the worst case of every stage as if nothing overlapped,
-so it is far above what a real stream reaches. We round it to 8,700
-cycles (8.2 µs). A pending value is applied within 8,700 cycles of its
+so it is far above what a real stream reaches. We round it to 11,200
+cycles (10.6 µs). A pending value is applied within 11,200 cycles of its
 packet's ``tlast``, and a second packet for the same register sent later
 than that is never rejected for a pending value. The testbench checks
 the effect of every rejection and every applied value at the ports
@@ -453,8 +472,9 @@ length N is the training count applied when the estimator reaches its
 first block, and it ends at its Nth training block. The estimator
 accumulates each block with the reference held at that point. At the
 end of the sequence the estimator first waits until every earlier data
-block has been read by the inverse transform's first pass, and then the
-sequence has one of three outcomes.
+block has been read by the inverse transform's first pass and the
+weights of the sequence before are written, and then the sequence has
+one of three outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -594,26 +614,34 @@ input beats and 112 output beats in every 320 cycles, or 0.85 GS/s at
 With that spacing a capture write waits at most four cycles and no
 capture queue fills. A reference packet counts as one block of this
 rate, and a mask, noise or training-count packet takes only its own
-beats.
+beats and may come between two blocks of a line-rate stream, which keep
+their 320-cycle average.
 
-The rate is specified at exactly one block every 320 cycles on average.
-Right after a training sequence the estimator and the inverse engine
-still work off a backlog, and the capacity left above the line rate is
-small, so a front end that sends more than 128 beats in 320 cycles on
-average can lose blocks after training.
+Any mix of data blocks, training blocks and references at this rate is
+taken without loss, with training sequences of any length and as often
+as the host likes. The rate is specified at exactly one block every 320
+cycles on average. The margin above it is small (a training block at
+line rate takes the estimator about 312 cycles), so a front end that
+sends more than 128 beats in 320 cycles on average can lose blocks.
 
 The block interval is the mean spacing of the last beats of output
 blocks. The ``workload`` run measures it over the longest run of data
 frames that follow one another with no other frame and no reset between
 them. It leaves out the first ten output blocks of that run, while the
 pipeline fills, and the last two, which drain early once the input
-stops. The interval must not exceed 320 cycles.
+stops. The interval must not exceed 320 cycles. The workload run sends
+a training sequence of four (ECO revision: two) at line rate and then 18
+data blocks at line rate. On other streams the latency changes while
+the pipeline fills, so the same window can read above 320 although no
+block is lost. From an idle pipeline, for example, the latency climbs
+from about 850 to 1,300 cycles over the first 20 blocks, and the window
+over 18 blocks reads 335.6 cycles.
 
 Latency is counted from the cycle of a data block's last input beat to
 the cycle of its last output beat. Without contention, that is with no
 other block in the pipeline, it is at most 960 cycles. The ``latency``
 run measures it on lone data blocks. At line rate the pipeline is full
-and the latency is longer, about 1,300 cycles, and it is held by the
+and the latency is longer, about 1,330 cycles, and it is held by the
 block interval rather than by the 960-cycle limit. Specification,
 Throughput and latency derives both figures.
 
@@ -651,22 +679,27 @@ address or resource, or says that the order is free.
    * - estimate memory, accumulator words
      - accumulate read and write, equalizer reads of the weight words
      - Different words. On the bank port the estimator's reserved
-       writes go first, then the equalizer, then the estimator's reads.
-       Values never depend on this order.
+       writes go first, then the equalizer, then the weight reads, then
+       the accumulate reads. Values never depend on this order.
+   * - estimate memory, accumulator words
+     - weight reads of one sequence, accumulate writes of the next
+     - The next sequence writes an accumulator word only after the
+       weight step of that word has read it.
    * - estimate memory, weight words
      - weight writes, equalizer reads
-     - They never overlap. A sequence end waits for every earlier data
-       block's last equalizer read, and a later data block is not
-       equalized before the sequence has ended. Each data block uses
-       one set of weights throughout.
+     - A sequence end waits for every earlier data block's last
+       equalizer read. A later data block reads each weight word only
+       after it is written, so each data block uses one set of weights
+       throughout.
    * - training, then data
      - a data block after the Nth training block
      - The data block waits for the sequence's end and uses its weights
        if they were written. A data block inside a sequence abandons it.
    * - configuration, blocks
      - a packet between blocks j-1 and j
-     - Applied after block j-1 is retired and before block j is reached,
-       whatever the pipeline's state.
+     - Applied after block j-1 is retired, a training count before block
+       j is reached and a mask or noise value before any sequence end
+       from block j on is decided, whatever the pipeline's state.
    * - one configuration register
      - a second packet while the first is pending
      - The second is rejected and flagged, and the first is kept.
@@ -757,16 +790,22 @@ leave any value in them, including 3, and the reset that must follow
 shift clears it.
 
 The two counts are never nonzero together, because forward pass 0 reads
-one bank a cycle. Both banks can be written in one cycle, one of them by
-the wait rule. The read and the write still never touch the same word.
+one bank a cycle. The read and the write never touch the same word.
+
+Forward pass 0 reads one bank at most two cycles running (Microarchitecture,
+Units of work), so a head whose count has reached 2 finds its bank free
+in the next cycle and is written under the base rule. The write never has
+to win, and the ECO revision gives the same outputs as the base revision
+for every input. It keeps the rule, as the change order asks for it.
 
 Bursts in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A burst is one or two data blocks sent at one beat a cycle, two blocks
-back to back forming a pair. The ECO revision takes bursts without loss
-when the input keeps the rules below. They are an input rule that the
-front end's owners must approve.
+back to back forming a pair. A block that is not sent as a burst is
+evenly spaced: it has at least one idle cycle between beats. The ECO
+revision takes bursts without loss when the input keeps the rules
+below. They are an input rule that the front end's owners must approve.
 
 .. list-table::
    :header-rows: 1
@@ -781,46 +820,10 @@ front end's owners must approve.
      - at least 192 idle cycles after one block and 384 after a pair, so
        the average stays at 320 cycles a block
    * - training blocks, reference and configuration packets
-     - at least one idle cycle between beats, as in the base revision
-   * - from the last beat of an evenly spaced block (training, data or
-       reference) to the first beat of a burst
-     - at least 640 cycles
-   * - from the last beat of a training sequence of four or eight to the
-       first beat of evenly spaced data
-     - at least 640 cycles. After a sequence of one or two, data may
-       follow at once.
+     - evenly spaced, as in the base revision
 
-The last rule is the one place where the ECO revision asks more of the
-input than the base revision. Under the wait rule forward pass 0 loses
-cycles to evenly spaced beats too, and right after a sequence of four
-the pipeline then falls behind until a block finds its slot held.
-
-The model gives the following shortest distances from the last training
-beat to the first beat of a pair, with every shorter one losing a block.
-They depend on what came before the sequence, which is why the rule above
-asks for 640 cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 12 12 12 14
-
-   * - Sequence length
-     - 1
-     - 2
-     - 4
-     - 8
-   * - first sequence after configuration
-     - 32
-     - 35
-     - 36
-     - 133
-   * - sequence sent right after one pair
-     - 34
-     - 50
-     - 160
-     - 319
-
-With the rules kept, the model lost nothing in any stream that it was
-run on, and it keeps pace with one block every 320 cycles. The
-``training_gap`` and ``short_training_gap`` cases run the edge at 36 and
-35 cycles after a sequence of four.
+A burst may follow any frame at once. In the model a pair loses nothing
+from one cycle after the last beat of a training sequence of any length,
+with or without a pair before that sequence, of an evenly spaced data
+block or of a reference, while three blocks back to back lose the third.
+The ``training_gap`` case sends a pair right after a sequence of four.

@@ -136,8 +136,7 @@ and a sequence of N blocks (N = 1, 2, 4 or 8), each bin contributes::
     acc   = sat16(rshift(acc, e_new - e_acc) + rshift(term, e_new - e))
     e_acc = e_new
 
-The clamp on the first block acts only for N = 1, where a term can
-reach 32,768. From N = 2 on a term stays within 16,384.
+On legal input a term stays within 16,384 (N = 1), so the clamps do not act.
 
 The accumulator after the Nth block, A, has the value
 ``H = A * 2**(e_acc - 15)``. M_A is the largest ``max(|re|, |im|)`` of A
@@ -156,7 +155,11 @@ over all 256 bins. The weight of bin f is then::
 where v is the configured noise variance (below). The weight has the
 value ``W = W_m * 2**(15 - e_acc - F)``, so a strong bin gets about ten
 significant bits and a bin 30 dB weaker still fits before saturation.
-``e_acc`` and ``F`` are kept with the weights.
+``e_acc`` and ``F`` are kept with the weights. The weight lane uses the
+exponents of the sequence it decided while the next sequence
+accumulates, and each data block keeps ``e_acc``, F and its forward
+exponent from the first read of its inverse pass 0 to the end of its
+egress.
 
 Equalizer
 ~~~~~~~~~
@@ -200,7 +203,7 @@ followed by the remaining six position bits in descending order.
    * - CAP
      - ``cap0``/``cap1``, written by capture, read by forward pass 0
      - 0
-     - i1 (beat parity)
+     - i1 xor i6 (beat bits 0 and 5)
      - 1
    * - P1
      - pair A, written by pass 0, read by pass 1
@@ -247,9 +250,10 @@ Every engine pass is split into 32 units of two butterflies. A unit
 reads four words in read steps and writes four words in two write
 steps.
 
-* Forward pass 0 reads its unit u (butterflies 2u and 2u+1) from one
-  capture bank, u mod 2, in four read steps: beat words u, u+32, u+64 and
-  u+96 of the slot, in that order.
+* Forward pass 0 reads its unit u (butterflies 2u and 2u+1) in four read
+  steps: beat words u, u+32, u+64 and u+96 of the slot, in that order.
+  Step k reads bank u[0] xor k[0], so the steps alternate between the
+  capture banks.
 * Every other pass reads two words per step, one from each bank of its
   source pair, in two steps. The unit's butterflies differ in position
   bit 6 (inverse pass 0: bin bit 0). Step 0 holds the words whose upper
@@ -260,24 +264,33 @@ steps.
   bit 5 for pass 1, bit 3 for pass 2, bit 0 for forward pass 3 and bit 1
   for inverse pass 3.
 
-The estimator works in steps of four bins f, f+1, f+128 and f+129 for
-f = 0, 2, ... 126 (64 steps a block):
+The estimator works in steps of four bins f, f+1, f+128 and f+129 (64
+steps a block). Step s takes f = 2w with word w = 32 s[0] + s[5:1], so
+the steps go in the order in which inverse pass 0 reads the weights (f =
+0, 64, 2, 66, and so on):
 
-* Accumulate step in cycle A: one FOUT read of both fe pair-B banks, one
-  read of both ``est`` banks (the accumulators), and ``ref`` reads of
-  bins f, f+128, f+1, f+129 in cycles A to A+3. The two accumulator words
-  are written in A+15.
-* Weight step in cycle A: one read of both accumulator words, the two
-  weight words written in A+33.
-* Copy step (reference packet) in cycle A: one FOUT read of both banks,
-  ``ref`` written in A+4 to A+7 with the values of the words' positions
-  p = digitrev(f), digitrev(f+128), digitrev(f+1), digitrev(f+129), at
+* Fetch in cycle F: one FOUT read of both fe pair-B banks, the words of
+  a later accumulate or copy step of the same block. The fetch lane runs
+  up to eight steps ahead of the step lane, counting the steps granted
+  before cycle F.
+* Accumulate step in cycle A, after its fetch: one read of both ``est``
+  banks (the accumulators; none on the first block of a sequence) and
+  ``ref`` reads of bins f, f+128, f+1, f+129 in cycles A to A+3. The two
+  accumulator words are written in A+15.
+* Copy step (reference packet) in cycle A, after its fetch: ``ref``
+  written in A+4 to A+7 with the values of the words' positions p =
+  digitrev(f), digitrev(f+128), digitrev(f+1), digitrev(f+129), at
   ``ref`` addresses p. The reference passes the engine unchanged, so
   position p holds the value sent for bin p.
+* Weight step in cycle W: one read of both accumulator words, the two
+  weight words written in W+33.
 
-The estimator presents at most one step every four cycles, whatever its
-kind, because an accumulate step reads ``ref`` in four cycles and a copy
-step writes it in four.
+Accumulate and copy steps share the step lane, and weight steps have a
+lane of their own. Each lane presents at most one step every four
+cycles, because an accumulate step reads ``ref`` in four cycles, a copy
+step writes it in four and both datapath lanes take one bin a cycle.
+An accumulate step is not presented in a cycle A in which a weight write
+is reserved for A+15, so that its accumulator write never meets one.
 
 Egress reads one IOUT pair per step, the words of time samples
 (t, t+1) and (t+2, t+3) for t = 0, 4, ... 220, 56 steps a block. The
@@ -312,7 +325,9 @@ an earlier entry is not available to a later one:
    write first if its head has waited two cycles (Capture writes)
 #. capture write
 #. inverse pass 0 read (fe pair B and both ``est`` banks)
-#. estimator read (fe pair B, ``est``, ``ref``, as its step needs)
+#. weight step (both ``est`` banks)
+#. accumulate or copy step (``est`` and ``ref``, as the step needs)
+#. estimator fetch (fe pair B)
 #. egress read (ie pair B)
 #. forward passes 1 to 3 (fe pair A or B)
 #. inverse passes 1 to 3 (ie pair A or B)
@@ -349,19 +364,14 @@ clears it too. Only pass 0 refuses a capture write and it reads one bank
 a cycle, so the two counts are never nonzero together, while both banks
 can be written in one cycle.
 
-The rule costs pass 0 cycles whenever beats arrive while it reads, with
-evenly spaced beats as well. Right after a training sequence of four,
-forward pass 0 of the next blocks stretches from about 130 to over 200
-cycles, and a block at line rate finds its slot still held. In a pair,
-the second block needs the slot of the block two before it, and that
-block's pass 0 runs while the first block of the pair is written. So
-the pair needs a gap after the frame before it. These are the input rules
-of Interface, Change order. We tried other grant rules within the change
-order's budget in the model (a count threshold of 1 or 3, a win only
-when the queue is full), and none takes a pair right after training
-without loss. The model takes a pair right after a sequence of four only
-with pass 0 never refused and a third entry in each queue, which is
-outside the budget.
+Beat b goes to bank b[0] xor b[5], and step k of pass-0 unit u reads
+bank u[0] xor k[0], so the reads run through the banks as b, b', b, b',
+then b', b, b', b for the next unit, and so on. No bank is read three
+cycles running, and a refused step reads no bank. A head whose count
+has reached 2 therefore finds its bank free and is written under the
+base rule, so the change order's rule never acts and the two revisions
+behave alike. In the model's runs an evenly spaced beat waits at most
+two cycles, and a beat of a burst at most three.
 
 Ordering and hazards
 --------------------
@@ -384,14 +394,24 @@ data block d uses inverse slot ``d mod 2``.
      - block j's pass p has written back its last unit (barrier)
    * - forward pass 1 of block j
      - block j-2's forward result has been read for the last time
-       (estimator, copy or inverse pass 0)
+       (estimator fetch or inverse pass 0)
    * - forward passes 1 to 3
      - in block order, all of block j before block j+1
    * - estimator on block j
      - j's forward pass 3 has written back; blocks before j are retired
+   * - accumulate step s of block j
+     - its fetch was granted in an earlier cycle; the weight lane has
+       granted weight step s, or has no weight steps left; no weight
+       write is reserved for its write cycle
+   * - weight steps of a sequence
+     - the sequence end is decided with its weights written (below)
    * - inverse pass 0 of data block d
      - the estimator has retired d; data block d-1 has finished inverse
        pass 0; data block d-2 has granted its last inverse pass-3 read
+   * - read 2u+k of inverse pass 0 (unit u, step k)
+     - while a weight pass runs (from the cycle of its decision to its
+       last weight write), the pass has written at least 2u+k+1 weight
+       words in earlier cycles
    * - inverse pass 1 of data block d
      - d-2 has granted its last egress read, and the barrier
    * - egress of data block d
@@ -405,14 +425,20 @@ The estimator retires blocks in order:
 * a reference once its last ``ref`` write is done, which sets
   reference-valid;
 * a training block once its last accumulator write is done, or, for the
-  last block of a sequence, once the sequence has ended (below).
+  last block of a sequence, once the sequence is decided (below).
 
 A sequence ends after its Nth accepted training block, N being the
 training count applied when its first block was reached. The estimator
-first waits until every earlier data block has granted its last inverse
-pass-0 read. If reference-valid, mask-applied and noise-applied are set
-and the sequence is undamaged, it runs the weight steps and sets
-weights-valid. Otherwise the weights are withheld and the old ones stay.
+decides it in the first cycle, after its last accumulator write, in
+which every earlier data block has granted its last inverse pass-0 read
+and the previous weight pass, if any, has written its last weight at
+least three cycles before. If reference-valid,
+mask-applied and noise-applied are set and the sequence is undamaged,
+the block retires, weights-valid is set and its 64 weight steps start in
+the weight lane, the first in the same cycle. Data blocks after it read
+each weight word once it is written. Otherwise the weights are
+withheld, the old ones stay and the block retires. Either way the estimator can reach the next block in the next
+cycle.
 A sequence is damaged when a block frame or reference packet was lost
 or discarded after the previously accepted block and before one of the
 sequence's blocks, or when a reference is copied while it is open. A
@@ -426,9 +452,11 @@ Configuration packets
 Mask, noise and training-count packets are checked at ``tlast`` and,
 when valid, written to a shadow register together with a tag, the
 number of blocks accepted so far. A shadow value is applied in the cycle
-in which the estimator has retired that many blocks. A packet for a
-register whose shadow is still pending is rejected without touching
-the shadow.
+in which the estimator has retired that many blocks. A mask or noise
+value that has reached its tag waits while a weight pass runs, from the
+cycle in which it starts up to and including its last weight write, and
+applies in the next cycle. A packet for a register whose shadow is still
+pending is rejected without touching the shadow.
 
 Loss flag
 ~~~~~~~~~
@@ -603,9 +631,12 @@ Inputs in the data cycle of an estimator step: ``acc_valid``,
 ``acc_first_block``, ``acc_last_block``, ``acc_first_step``,
 ``acc_log2n`` (2), ``acc_exp`` (5, the block's forward exponent),
 ``wgt_valid``, ``wgt_first_step``, ``wgt_mask`` (4, bins f, f+128, f+1,
-f+129), ``noise_v`` (24), ``copy_valid``, ``fe_word0``/``fe_word1`` and
-``est_word0``/``est_word1``. ``ref_data`` (32) carries bins f, f+128,
-f+1, f+129 in the four data cycles from the step's data cycle on.
+f+129), ``noise_v`` (24), ``copy_valid`` and ``est_word0``/``est_word1``.
+``fetch_valid`` marks the data cycle of a fetch, whose
+``fe_word0``/``fe_word1`` wait in a four-entry queue for their
+accumulate or copy step. ``ref_data`` (32) carries bins f, f+128, f+1,
+f+129 in the four data cycles from the step's data cycle on.
+``est_write_weight`` selects the weight lane's words in a write cycle.
 Outputs: ``est_wdata0``/``est_wdata1`` in the write cycle of an
 accumulate or weight step, ``ref_wdata`` in the four copy-write cycles,
 and the published weight exponents ``weight_e_acc`` (5) and ``weight_f``

@@ -164,7 +164,8 @@ slots of one block period for each bank.
      - Load (model report)
    * - ``cap0``, ``cap1``
      - 128x64
-     - two slots, a block or a reference each, even and odd beats
+     - two slots, a block or a reference each, beat b in bank b[0] xor
+       b[5]
      - forward pass-0 read, capture write
      - 40% for data, 38% in training
    * - ``fe0``, ``fe1``
@@ -175,7 +176,7 @@ slots of one block period for each bank.
    * - ``fe2``, ``fe3``
      - 128x64
      - forward pair B, two blocks, holds the result
-     - reserved write-back, inverse pass-0 read, estimator read, forward
+     - reserved write-back, inverse pass-0 read, estimator fetch, forward
        pass read
      - 80%
    * - ``ie0``, ``ie1``
@@ -192,8 +193,9 @@ slots of one block period for each bank.
      - 128x64
      - even and odd bins, estimate and weight, bins b and b+128 in one
        word
-     - reserved estimator write, equalizer read, estimator read
-     - 45% in training, 20% for data
+     - reserved estimator write, equalizer read, weight read, accumulate
+       read
+     - 42% in training, 20% for data
    * - ``ref_ram``
      - 256x32
      - training reference, one bin a word
@@ -205,8 +207,9 @@ write and pass-3 read, 128 words each, which is 256 accesses per bank
 and 80%. Pair B sees the pass-1 write, pass-2 read, pass-3 write and the
 downstream read. Inverse pair B has the 112-word egress read in place
 of the downstream read, which gives 248 accesses per bank. The ``est``
-banks see 128 accesses per training block for the accumulators, and
-128 more per sequence for the weights, which is 45% over a sequence of
+banks see 64 accumulator writes per training block, 64 accumulator
+reads for every block after the first of a sequence, and 128 more
+accesses per sequence for the weights, which is 42% over a sequence of
 8. The equalizer's four weights a cycle come from one word of each
 ``est`` bank, because the inverse first pass takes butterflies in pairs
 (n, n+1) and each word holds two bins of one butterfly.
@@ -214,7 +217,7 @@ banks see 128 accesses per training block for the accumulators, and
 The loads in the table come from the model report (``python3
 model/albite_model.py report``), over a sequence of 8 training blocks
 and over 12 data blocks at line rate. The report checks every access of
-every run it makes, 4,404,864 in all. No bank was given two accesses in
+every run it makes, 5,509,392 in all. No bank was given two accesses in
 one cycle, no write-back found its bank taken and no pass read before
 its predecessor's last write-back.
 
@@ -247,7 +250,9 @@ completion (run record Pipeline constants for line-rate training).
 
 The capture rule of this revision grants a capture write only in a cycle
 in which forward pass 0 does not read that bank, and each capture bank
-has a two-entry queue. The exact rules, with the order between units,
+has a two-entry queue. Beat b goes to bank b[0] xor b[5], so the four
+reads of a pass-0 unit alternate between the banks. In the model
+report's line-rate runs no beat waits more than two cycles. The exact rules, with the order between units,
 are in Microarchitecture, Scheduler and Microarchitecture, Ordering and
 hazards.
 
@@ -263,17 +268,19 @@ beside pass 3 of k, which closes for a butterfly pipeline depth of up
 to 64. The input brings 128 beats in 320 cycles, with at least one idle
 cycle between beats, so a capture write waits at most four cycles.
 
-The estimator takes at most one step every four cycles, because an
-accumulate step reads four reference bins from the one ``ref_ram``
-port. A training block costs it at least 268 cycles (64 steps, then
-EST_ACC_DELAY 15 and one cycle), and the weight steps at the end of a
-sequence at least another 286. Its reads share ``fe2`` and ``fe3`` with
-forward write-backs and inverse first-pass reads, so it falls behind
-during a sequence at line rate. In the model report's sequence of 8,
-the time from a block's forward result to its retirement grows from 337
-to 463 cycles, and to 734 for the last block with its weight steps. A
-data block costs the estimator one cycle, so it makes up the lag on the
-data that follows.
+The estimator takes at most one accumulate step every four cycles,
+because a step reads four reference bins from the one ``ref_ram`` port.
+A training block costs it at least 268 cycles (64 steps, then
+EST_ACC_DELAY 15 and one cycle). The forward write-backs of passes 1
+and 3 take ``fe2`` and ``fe3`` for about 64 cycles at a time, so the
+FOUT words of a step are fetched up to eight steps ahead, whenever the
+banks are free, and the step itself needs only ``est`` and ``ref``. The
+weight steps of a sequence (286 cycles) run in a lane of their own,
+beside the first blocks of the next sequence, whose accumulate steps
+stay behind them. In the model report a training block at line rate
+takes 312 or 313 cycles from its forward result to its retirement, in
+sequences of 4 and 8 alike, so training at line rate is taken without a
+backlog. A data block costs the estimator one cycle.
 
 The model report gives the following figures for data at line rate,
 with 128 evenly spaced beats in every 320 cycles.
@@ -286,25 +293,24 @@ with 128 evenly spaced beats in every 320 cycles.
      - Result
    * - data right after a sequence of 4, output blocks 10 to the third
        from the last
-     - 320.0 cycles a block (318 to 322), no loss
+     - 318.8 cycles a block (306 to 328), no loss
    * - a sequence of 4, then 60 data blocks at once
      - 60 of 60 out with valid weights, no loss
    * - a sequence of 8, then 150 data blocks at once
      - 150 of 150 out with valid weights, no loss
    * - shortest period that holds for 100 data blocks, right after a
        sequence of 4
-     - 308 cycles
+     - 292 cycles
    * - the same after 640 idle cycles
      - 300 cycles
    * - longest capture write wait
-     - 4 cycles
+     - 2 cycles
 
-The margin above the line rate is small right after training, so the
-input is specified at 320 cycles a block on average and no faster. The
-``workload`` run of the testbench measured 319.6 cycles a block over the
-window defined in Interface, Throughput and latency. That window holds
-five intervals, one of them 318 cycles, so the figure sits just under
-the input's 320.
+The margin above the line rate is small, so the input is specified at
+320 cycles a block on average and no faster. The ``workload`` run of
+the testbench measured 314.8 cycles a block over the window defined in
+Interface, Throughput and latency. That window falls where the latency,
+which climbs over the first blocks after training, comes down again.
 
 For a lone data block, whose last beat is in cycle 0, the constants of
 Microarchitecture, Cycles and pipeline constants give the following
@@ -364,13 +370,12 @@ also lose cycles to the write-backs of other blocks in the same banks.
 Egress, for example, waits while the next block's inverse pass 1 writes
 back into ``ie2`` and ``ie3``. The latency settles where each block
 leaves 320 cycles after the one before it, with about four blocks in
-flight. In the model report it settles at 1,299 cycles, from output
-block 20 on after a sequence of 4 and by the end of the 150 blocks
-after a sequence of 8. The first data block after a sequence also waits
-for the weight steps and takes 1,357 cycles after a sequence of 4 and
-1,535 after a sequence of 8. The report's first section prints 1,273 as
-its steady state, but that is the second-to-last of 24 blocks, which
-already sees the pipeline draining behind it.
+flight. In the model report the first data block after a sequence of 4
+takes 1,266 cycles, and the latency climbs to between 1,310 and 1,346
+cycles, where it stays for the rest of the 60 and 150 blocks after
+sequences of 4 and 8. From an idle pipeline the latency
+starts near 850 cycles and climbs to about 1,300 over the first 20
+blocks.
 
 Floorplan
 ---------
@@ -696,9 +701,6 @@ proven equivalent to the changed RTL and held to the same targets.
 
 The model report runs blocks that arrive at one beat a cycle, alone or
 in back-to-back pairs, with idle cycles that keep the average at 320
-cycles a block. Under the base rule a burst right after a training
-sequence loses a beat, because it meets forward pass 0 of the last
-training block, and pairs lose a beat in every pair. With the change
-order's rule no beat is lost in any of these cases, but pairs right
-after a training sequence still lose one block of the 40, which finds
-its capture slot held.
+cycles a block. A burst's beats alternate between the capture banks in
+runs of 32, as the pass-0 reads do, so both capture rules take all 40
+blocks of each of these runs without loss.

@@ -1,0 +1,148 @@
+Line rate with training and references close together
+=====================================================
+
+Both revisions lost blocks at line rate when training sequences or
+references came close together, although the input kept every rule of
+Interface, Throughput and latency. Six streams of one block every 320
+cycles, each after the same configuration packets and a reference,
+showed it in the model and in the RTL alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream (log2 N)
+     - Lost before, base
+     - Lost before, ECO revision
+     - Lost after, both
+   * - 1: T, D x6, T, T, T, D x12 (0)
+     - 1
+     - 2
+     - 0
+   * - 2: T, D x4, (T, D) x12, D x8 (0)
+     - 2
+     - 3
+     - 0
+   * - 3: T x8, D x4, T x16, D x12 (3)
+     - 3
+     - 3
+     - 0
+   * - 4: T, D x6, (T, D x8) x4, D x4 (0)
+     - 0
+     - 2
+     - 0
+   * - 5: T, T, D x40 (1)
+     - 0
+     - 1
+     - 0
+   * - 6: T, D x4, (R, D) x8, (R, D, D) x6, D x12 (0)
+     - 0
+     - 2
+     - 0
+
+Cause
+-----
+
+We traced the estimator's refused requests in the model's grant trace.
+In stream 3, 66 of the 69 refused accumulate steps of a training block
+met a forward write-back on ``fe2`` and ``fe3``: passes 1 and 3 of the
+next block complete a unit every other cycle and write both banks of
+pair B in both write cycles, so the banks are taken for about 64 cycles
+at a time, twice per block. A step needed its FOUT words in the same
+cycle as its first ``ref`` read, so the estimator spent 337 to 394
+cycles on a training block that arrives every 320. With N = 1 every
+training block also ran its 64 weight steps in line (286 cycles) after
+waiting for earlier data blocks' inverse first pass. While the estimator
+held block j, forward pass 1 of block j+2 waited for j's result, and
+after a few sequence ends a block found its capture slot held.
+
+In the ECO revision a pass-0 unit read one capture bank four cycles in a
+row, so an evenly spaced beat for that bank waited two cycles and the
+wait rule refused pass 0. Pass 0 then ended 150 to 190 cycles after a
+block's last beat instead of 131, which left too little room for the
+backlog of one sequence end or one reference copy.
+
+Fix
+---
+
+- Beat b goes to capture bank b[0] xor b[5], so the four reads of a
+  pass-0 unit alternate between the banks (``capture``, ``sched``).
+- The estimator fetches a step's FOUT words up to eight steps ahead, into
+  an eight-entry queue in ``estimator``, and the step itself needs only
+  ``est`` and ``ref``.
+- A sequence end retires when it is decided. Its weight steps run in a
+  weight lane of their own, beside the next blocks, whose accumulate
+  steps stay behind them. Data blocks after it wait for its last weight
+  write, and mask and noise values wait while a weight pass runs.
+- The first block of a sequence no longer reads the accumulators.
+- The estimator's steps go in the order in which inverse pass 0 reads
+  the weights (step s takes word 32 s[0] + s[5:1]), and a data block
+  after a sequence end reads each weight word once it is written, so
+  weights-valid is set at the decision.
+
+The first version of the change had a four-step queue, and data blocks
+waited for the whole weight pass. The plan's review (rows L1 to L6 of
+the design review) found that training and data blocks alternating with
+N = 1 still lost a frame after about 46 blocks: a data block after a
+sequence end waited 286 cycles for the weights, block j+2's forward pass
+1 waited for its read, and a training block needed up to 399 cycles in
+the estimator. The loop took 1,314 cycles against 1,280. The last two
+items above came from that finding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream, N = 1, one block every P cycles (model)
+     - Four-step queue, P = 320
+     - Final, P = 316
+     - Final, P = 308
+     - Final, P = 300
+   * - T, D alternating, 200 blocks
+     - 10 losses
+     - 0
+     - 0
+     - 12
+   * - T, T, D, 210 blocks
+     - 2
+     - 0
+     - 0
+     - 11
+   * - (T, D) x5 and R, 220 blocks
+     - 4
+     - 0
+     - 0
+     - 8
+
+The model and the RTL changed together and agree grant for grant
+(tests/grants, and the same comparison on the streams): on every base
+and ECO case, on the six streams above, on the three streams of the
+table and on 120 random streams of training blocks, references and data
+at line rate (both revisions, N from 1 to 8). None of them loses a
+block. The model alone lost nothing in 900 further random streams, nor
+with pairs sent from one cycle after any training sequence, evenly
+spaced block or reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model report figure
+     - Before
+     - After
+   * - estimator cycles per training block, sequence of 8 at line rate
+     - 337 355 364 366 377 411 463 734
+     - 312 (313 for the last)
+   * - shortest period that holds right after a sequence of 4
+     - 308 cycles
+     - 292 cycles
+   * - largest capture write wait at line rate
+     - 4 cycles
+     - 2 cycles
+   * - largest latency, data at line rate after a sequence of 4 / of 8
+     - 1,357 / 1,535 cycles
+     - 1,346 / 1,346 cycles
+   * - ``est`` bank load in training
+     - 45%
+     - 42%
+
+With beats interleaved over the capture banks, forward pass 0 never
+reads one bank three cycles running, so the ECO revision's wait rule
+never acts and both revisions give the same outputs (review row L3).
