@@ -1,6 +1,6 @@
 {
- "base_sha256": "29edcd6301c976d45ebb8da72e03b90a6dcf8dc747ddf36ba5477cbe3e6eae7a",
- "eco_sha256": "c1d32afba7e87efbbd3a0143ef6b3bcfbd71e7a697c2406e11a95e68803736c9",
+ "base_sha256": "89c21d42d700b38959b72af4c8a3a241aa732e6c02a1eee51ab29be6856077e1",
+ "eco_sha256": "93bf7fc3fcfb3b0fe497ed9a4453145217d737f227e0216e3ac0b12f51f48691",
  "cells": [
   {
    "name": "u_sched.capture_wait[0][0]$_SDFFCE_PN0P_",
@@ -79,7 +79,7 @@
       "u_sched.engine_tag[48]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_000938_"
+     "net": "_003504_"
     },
     "Y": {
      "new": "u_sched.p0f_bank_fast"
@@ -95,7 +95,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011004_"
+     "net": "_005714_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[0][1]"
@@ -114,7 +114,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_010980_"
+     "net": "_002768_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[1][1]"
@@ -133,7 +133,7 @@
       "u_sched.engine_tag[48]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_000938_"
+     "net": "_003504_"
     },
     "A2": {
      "new": "u_sched.capture_urgent[0]"
@@ -184,7 +184,7 @@
       "u_sched.engine_tag[48]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_000938_"
+     "net": "_003504_"
     },
     "Y": {
      "new": "u_sched.capture_read[0]"
@@ -200,7 +200,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011004_"
+     "net": "_005714_"
     },
     "B": {
      "new": "u_sched.capture_read[0]"
@@ -216,10 +216,10 @@
    "pins": {
     "A": {
      "driver": [
-      "est0.reset_n$_DFF_P_",
+      "ref_ram.reset_n$_DFF_P_",
       "QN"
      ],
-     "net": "_003649_"
+     "net": "_002752_"
     },
     "B": {
      "new": "u_sched.capture_write_grant[0]"
@@ -238,7 +238,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011004_"
+     "net": "_005714_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[0][0]"
@@ -263,7 +263,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011004_"
+     "net": "_005714_"
     },
     "B2": {
      "new": "u_sched.capture_wait_n[0][0]"
@@ -288,7 +288,7 @@
       "cap_head_valid[0]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_011004_"
+     "net": "_005714_"
     },
     "B1": {
      "new": "u_sched.capture_wait_n[0][1]"
@@ -332,7 +332,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_010980_"
+     "net": "_002768_"
     },
     "B": {
      "new": "u_sched.capture_read[1]"
@@ -348,10 +348,10 @@
    "pins": {
     "A": {
      "driver": [
-      "est0.reset_n$_DFF_P_",
+      "ref_ram.reset_n$_DFF_P_",
       "QN"
      ],
-     "net": "_003649_"
+     "net": "_002752_"
     },
     "B": {
      "new": "u_sched.capture_write_grant[1]"
@@ -370,7 +370,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_010980_"
+     "net": "_002768_"
     },
     "B": {
      "new": "u_sched.capture_wait_n[1][0]"
@@ -395,7 +395,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_010980_"
+     "net": "_002768_"
     },
     "B2": {
      "new": "u_sched.capture_wait_n[1][0]"
@@ -420,7 +420,7 @@
       "cap_head_valid[1]$_SDFFE_PN0P_",
       "QN"
      ],
-     "net": "_010980_"
+     "net": "_002768_"
     },
     "B1": {
      "new": "u_sched.capture_wait_n[1][1]"
@@ -452,11 +452,11 @@
     "new": "u_sched.p0f_grant_buffered"
    },
    "unbuffered": {
-    "instance": "_166835_",
+    "instance": "_177031_",
     "pin": "Y",
     "from": {
      "driver": [
-      "_166835_",
+      "_177031_",
       "Y"
      ],
      "net": "u_sched.p0f_grant_raw"
