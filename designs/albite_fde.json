@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 1,
-    "plusargs": ["+test=workload", "+test=latency", "+test=config", "+test=reset", "+test=framing", "+test=numeric", "+test=order", "+test=burst"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=config", "+test=reset", "+test=framing", "+test=numeric", "+test=order", "+test=burst", "+test=repeated_training", "+test=alternating_training", "+test=pairs"]
   },
   "spec": "doc/interface.rst",
   "model": "model/albite_model.py",

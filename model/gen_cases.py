@@ -26,6 +26,23 @@ WEAK_BLOCKS = 10
 # from 1), after the pipeline has filled, to the third from the last.
 SUSTAINED_FROM = 10
 
+# one-beat frames in the framing case
+SHORT_FRAMES = 12
+
+# training blocks ahead of a reference in the config case, and their spacing
+BACKLOG_BLOCKS = 4
+BACKLOG_PERIOD = 280
+
+# Line-rate streams after a reset: log2 N and the frames that follow the
+# reference (R reference, T training block, D data block)
+LINE_RATE_STREAMS = {
+    "repeated_training": (0, "T" + "D" * 6 + "TTT" + "D" * 12),
+    "alternating_training": (0, "T" + "D" * 4 + "TD" * 12 + "D" * 8),
+    "spaced_training": (0, "T" + "D" * 6 + ("T" + "D" * 8) * 4 + "D" * 4),
+    "reference_updates": (0, "T" + "D" * 4 + "RD" * 8 + "RDD" * 6 + "D" * 12),
+}
+LOSS_EVENTS = ("lost", "busy", "discarded", "rejected", "withheld", "abandoned")
+
 
 class CaseError(AssertionError):
     pass
@@ -110,14 +127,34 @@ def case_config():
     stream.beats(lk.reference_packet(scenario.reference), period=PERIOD + 8)
     scenario.train(1)
     scenario.data(1)
+
+    # A reference behind a training backlog. Training blocks every 280
+    # cycles leave the estimator behind the forward engine, so the training
+    # block after the reference starts right after the copy's last write.
+    scenario.idle(DRAIN)
+    stream.cycles[:] = trim_drain("config", stream.cycles)
+    backlog = stream.now()
+    stream.beats(lk.count_packet(0), gaps=[1] * 4)
+    scenario.train(BACKLOG_BLOCKS, period=BACKLOG_PERIOD)
+    stream.beats(lk.reference_packet(scenario.reference), period=BACKLOG_PERIOD + 2)
+    scenario.train(1, period=BACKLOG_PERIOD)
+    scenario.data(4)
     scenario.idle(DRAIN)
 
     def check(model):
-        blocks = output_blocks(model)
+        blocks = [block for block in output_blocks(model) if block.accepted < backlog]
         expect(len(blocks) == 5, "five data blocks out")
         expect(event_count(model, "mask packet rejected") == 1, "second mask rejected")
         expect([user_of(block) for block in blocks] == [1, 1, 3, 1, 3], "flags %s" % [user_of(b) for b in blocks])
         expect(event_count(model, "weights withheld") == 1, "sequence with a reference inside is withheld")
+
+        later = [user_of(block) for block in output_blocks(model) if block.accepted >= backlog]
+        expect(later == [1] * 4, "flags after the backlog %s" % later)
+        reference = [block for block in model.all_blocks if block.kind == "reference"][-1]
+        training = model.all_blocks[model.all_blocks.index(reference) + 1]
+        expect(training.kind == "training" and training.forward_last_writeback[3] < reference.retired,
+               "the training block after the reference waits for the copy")
+        expect(not [event for event in model.events if event[0] >= backlog and any(word in event[1] for word in LOSS_EVENTS)], "no loss in the backlog")
 
     return scenario, check, {}
 
@@ -203,10 +240,17 @@ def case_framing():
     scenario.data(1)
 
     # Blocks every 224 cycles outrun the engines until a capture slot is
-    # still busy, and back-to-back blocks overflow a capture queue.
+    # still busy.
     scenario.data(6, period=224)
     scenario.idle(PERIOD)
-    scenario.data(3, burst=True, group=3)
+
+    # One-beat frames back to back during forward pass 0 all write beat 0
+    # into cap0, one a cycle, so its queue fills. Whole blocks back to back
+    # would not fill it, because their beats alternate between the banks.
+    scenario.data(1)
+    samples = scenario.link.data_block()[1]
+    for _ in range(SHORT_FRAMES):
+        stream.beats(lk.block_beats(samples, length=1))
     scenario.idle(PERIOD)
 
     # The data block takes the loss, so the next sequence is whole.
@@ -216,16 +260,28 @@ def case_framing():
     scenario.data(1)
     scenario.idle(DRAIN)
 
+    # training without a noise value since reset
+    stream.cycles[:] = trim_drain("framing", stream.cycles)
+    last_reset = stream.now()
+    scenario.start()
+    scenario.configure(log2_count=0, with_noise=False)
+    scenario.train(1)
+    scenario.data(1)
+    scenario.idle(DRAIN)
+
     def check(model):
-        blocks = output_blocks(model)
+        blocks = [block for block in output_blocks(model) if block.accepted < last_reset]
         flags = [user_of(block) for block in blocks]
         expect(event_count(model, "discarded") >= 3, "early, late and in-sequence discards")
+        expect(event_count(model, "discarded") + event_count(model, "beat lost") >= 3 + SHORT_FRAMES, "one-beat frames discarded or lost")
         expect(event_count(model, "packet rejected") >= 3, "three bad packets")
-        expect(event_count(model, "weights withheld") == 2, "no reference, and a damaged sequence")
+        expect(event_count(model, "weights withheld") == 3, "no reference, a damaged sequence and no noise value")
         expect(model.lost_beats > 0, "a beat lost")
         expect(event_count(model, "capture slot busy") > 0, "a capture slot busy")
         expect(flags[0] == 2 and flags[1] == 2, "flags %s" % flags)
         expect(flags[-1] == 1, "flags %s" % flags)
+        later = [user_of(block) for block in output_blocks(model) if block.accepted >= last_reset]
+        expect(later == [2], "flags after the last reset %s" % later)
 
     return scenario, check, {}
 
@@ -310,8 +366,8 @@ def case_burst(change_order):
     scenario.start()
     scenario.configure(log2_count=0)
     scenario.train(1)
-    scenario.data(4, burst=True, group=1)
-    scenario.data(4, burst=True, group=2)
+    singles = scenario.data(4, burst=True, group=1)
+    pairs = scenario.data(4, burst=True, group=2)
 
     # Weak blocks 285 cycles apart, 24 dB below the usual level. The inverse
     # engine falls behind, so that pass 0 of a block starts while passes 1 to 3
@@ -324,15 +380,51 @@ def case_burst(change_order):
     scenario.idle(DRAIN)
 
     def check(model):
-        if change_order:
-            expect(not model.lost_beats, "no beat lost with the change-order rule")
-        else:
-            expect(model.lost_beats > 0, "the base rule loses beats in two-block bursts")
+        # The first burst meets forward pass 0 of the training block, and the
+        # second block of a pair that of the first. Their writes wait, but
+        # with the beats alternating between the banks none is lost.
+        _, _, log = capture_log(scenario.stream.cycles, change_order=change_order)
+        windows = [(singles[0], singles[127])] + [(pairs[first + 128], pairs[first + 255]) for first in range(0, len(pairs), 256)]
+        for first, last in windows:
+            refused = [cycle for cycle in range(first, last + 3) for bank in range(2) if log[cycle][1][bank] and not log[cycle][2][bank]]
+            expect(refused, "capture writes wait behind forward pass 0 in the burst from cycle %d" % first)
+        expect(not model.lost_beats and not event_count(model, "lost"), "no beat lost in the bursts")
+
         weak = [block for block in output_blocks(model) if block.last_beat_cycle >= weak_start]
         expect(len(weak) == WEAK_BLOCKS and all(user_of(block) & 1 for block in weak), "every weak block comes out with weights")
         expect(all(block.forward_exponent <= 1 for block in weak), "the forward engine shifts weak blocks by one bit at most")
 
     return scenario, check, {"change_order": change_order}
+
+
+def line_rate_stream(scenario, name):
+    """Appends a reset and a line-rate stream, and returns its check: every
+    frame is accepted, every data block comes out and none flags a loss."""
+    log2_count, frames = LINE_RATE_STREAMS[name]
+
+    # The end of reset comes two cycles after rst_n rises.
+    scenario.start(idle_cycles=2)
+    start = scenario.stream.now()
+    scenario.line_rate(log2_count, frames)
+    scenario.idle(DRAIN)
+
+    def check(model):
+        accepted = [block for block in model.all_blocks if block.accepted >= start]
+        expect(len(accepted) == len(frames) + 1, "%s: %d of %d frames accepted" % (name, len(accepted), len(frames) + 1))
+        data = [block for block in accepted if block.kind == "data"]
+        out = [block for block in data if block.output_last_cycle]
+        expect(len(out) == frames.count("D"), "%s: %d of %d data blocks out" % (name, len(out), frames.count("D")))
+        expect(all(user_of(block) == 1 for block in out), "%s: flags %s" % (name, [user_of(block) for block in out]))
+        losses = [event for event in model.events if event[0] >= start and any(word in event[1] for word in LOSS_EVENTS)]
+        expect(not losses, "%s: %s" % (name, losses[:4]))
+
+    return check
+
+
+def case_line_rate(name, seed):
+    scenario = Scenario(seed=seed)
+    check = line_rate_stream(scenario, name)
+    return scenario, check, {}
 
 
 CASES = {
@@ -345,6 +437,9 @@ CASES = {
     "order": case_order,
     "burst": lambda: case_burst(False),
     "burst_eco": lambda: case_burst(True),
+    "repeated_training": lambda: case_line_rate("repeated_training", 22),
+    "alternating_training": lambda: case_line_rate("alternating_training", 23),
+    "pairs": lambda: case_pairs_base(),
 }
 
 
@@ -415,11 +510,10 @@ def write_case(name, directory, grants_directory=None):
 ECO_GAP = 640
 
 # Cycles from the last training beat to the first beat of a pair at which
-# the model's first pair after a sequence of four just keeps its slots
-EDGE_GAP = 36
-
-# one-beat frames in the ECO framing case
-SHORT_FRAMES = 12
+# the model's first pair after a sequence of four just keeps its slots.
+# One cycle less and the second block finds the last training block's slot
+# still read by forward pass 0.
+EDGE_GAP = 2
 
 
 class LastLine:
@@ -436,12 +530,12 @@ class LastLine:
             self.handle.write(text)
 
 
-def capture_log(cycles, handle=None):
-    """Runs the model with the change order's rule a cycle at a time. Each
-    entry of the log holds both capture banks' wait counts and queue lengths
-    before the cycle, and whether a capture write was granted in it."""
+def capture_log(cycles, handle=None, change_order=True):
+    """Runs the model a cycle at a time. Each entry of the log holds both
+    capture banks' wait counts and queue lengths before the cycle, and
+    whether a capture write and a forward pass-0 read were granted in it."""
     trace = LastLine(handle)
-    model = am.Model(change_order=True, trace=trace)
+    model = am.Model(change_order=change_order, trace=trace)
     outputs = []
     log = []
     for cycle in cycles:
@@ -450,12 +544,19 @@ def capture_log(cycles, handle=None):
         outputs.append(model.cycle(*cycle))
         fields = trace.line.split()
         written = [len(fields) > 2 and fields[1 + bank].startswith("cw:") for bank in range(2)]
-        log.append((waits, queued, written))
+        read = [len(fields) > 2 and fields[1 + bank].startswith("fp0:") for bank in range(2)]
+        log.append((waits, queued, written, read))
     return model, outputs, log
 
 
 def idle_until(scenario, cycle):
-    scenario.idle(max(0, cycle - scenario.stream.now()))
+    """The next beat comes in this cycle. A block placed at line rate ends
+    in idle cycles, which are cut back if the cycle lies among them."""
+    cycles = scenario.stream.cycles
+    if cycle < len(cycles):
+        expect(all(entry == (1, 0, 0, 0, 0) for entry in cycles[cycle:]), "cycle %d is not idle" % cycle)
+        del cycles[cycle:]
+    scenario.idle(cycle - len(cycles))
 
 
 def rule_on(case):
@@ -467,8 +568,7 @@ def rule_on(case):
 
 
 def case_workload_eco():
-    # A sequence of two leaves data at line rate free to follow at once,
-    # and its backlog fills the pipeline before the measured blocks.
+    # The base workload starts with a sequence of four, this one with two.
     scenario = Scenario(seed=11)
     scenario.start()
     scenario.configure(log2_count=1)
@@ -482,81 +582,32 @@ def case_workload_eco():
         expect(all(user_of(block) == 1 for block in blocks), "weights valid and nothing lost")
         expect(not model.lost_beats and not event_count(model, "lost"), "no loss")
 
-        # After a sequence of four the rule costs forward pass 0 enough
-        # cycles that a block finds its capture slot held.
+        # Right after a sequence of four, data at line rate loses nothing
+        # under either rule.
         close, _, _ = case_workload()
-        for change_order, losses in ((False, 0), (True, 1)):
+        for change_order in (False, True):
             trial, _ = am.run(close.stream.cycles, change_order=change_order)
-            expect(event_count(trial, "capture slot busy") == losses, "line rate right after training, rule %s" % change_order)
+            expect(not event_count(trial, "capture slot busy") and not trial.lost_beats, "line rate right after training, rule %s" % change_order)
+            expect(len(output_blocks(trial)) == 18, "every block out after training, rule %s" % change_order)
 
     return scenario, check, {"interval": True, "change_order": True}
 
 
 def case_framing_eco():
-    scenario = Scenario(seed=15)
+    scenario, check_base, _ = case_framing()
     stream = scenario.stream
-    scenario.start()
-
-    # training without a reference
-    scenario.configure(log2_count=0, reference=False)
-    scenario.train(1)
-    scenario.data(1)
-
-    # early and late tlast, wrong-length and unknown packets
-    scenario.data(1, length=100)
-    scenario.data(1, length=140, period=PERIOD + 40)
-    stream.beats(lk.packet_beats(2, [100, 0]), gaps=[1] * 4)
-    stream.beats(lk.packet_beats(7, [0]), gaps=[1] * 4)
-    stream.beats(lk.packet_beats(1, [0, 0, 0], length=4), gaps=[1] * 4)
-    scenario.data(1)
-
-    # a discarded frame inside a training sequence
-    stream.beats(lk.reference_packet(scenario.reference), period=PERIOD + 8)
-    stream.beats(lk.count_packet(1), gaps=[1] * 4)
-    scenario.train(1)
-    scenario.train(1, length=64)
-    scenario.train(1)
-    scenario.data(1)
-
-    # Blocks every 224 cycles outrun the engines until a capture slot is
-    # still busy.
-    scenario.data(6, period=224)
-    scenario.idle(PERIOD)
-
-    # One-beat frames back to back during forward pass 0 all write beat 0
-    # into cap0, one a cycle, so its queue fills under either capture rule.
-    scenario.data(1)
-    samples = scenario.link.data_block()[1]
-    for _ in range(SHORT_FRAMES):
-        stream.beats(lk.block_beats(samples, length=1))
-    scenario.idle(PERIOD)
-
-    # The data block takes the loss, so the next sequence is whole.
-    scenario.data(1)
-    stream.beats(lk.count_packet(0), gaps=[1] * 4)
-    scenario.train(1)
-    scenario.data(1)
-    scenario.idle(DRAIN)
 
     def check(model, log):
-        blocks = output_blocks(model)
-        flags = [user_of(block) for block in blocks]
-        expect(event_count(model, "discarded") >= 3, "early, late and in-sequence discards")
-        expect(event_count(model, "discarded") + event_count(model, "beat lost") >= 3 + SHORT_FRAMES, "one-beat frames discarded or lost")
-        expect(event_count(model, "packet rejected") >= 3, "three bad packets")
-        expect(event_count(model, "weights withheld") == 2, "no reference, and a damaged sequence")
-        expect(model.lost_beats > 0, "a beat lost with the change order's rule")
+        check_base(model)
         base, _ = am.run(stream.cycles)
         expect(base.lost_beats > 0, "a beat lost with the base rule")
-        expect(event_count(model, "capture slot busy") > 0, "a capture slot busy")
-        expect(flags[0] == 2 and flags[1] == 2, "flags %s" % flags)
-        expect(flags[-1] == 1, "flags %s" % flags)
 
     return scenario, check, {"change_order": True}
 
 
 def case_pairs():
     scenario = Scenario(seed=19)
+    stream = scenario.stream
     scenario.start()
     scenario.configure(log2_count=2)
     last = scenario.train(4)[-1]
@@ -564,20 +615,37 @@ def case_pairs():
     scenario.data(16, burst=True, group=2)
     scenario.idle(DRAIN)
 
+    # After the drain, a sequence of one and five data blocks with a pause
+    # start inverse pass 0 in slot 0 while the block in slot 1 waits at its
+    # met pass barrier, so a start that also cleared slot 1's pass count
+    # shows at the ports. Few pauses meet that wait, and 111 cycles is one
+    # of them (model/mutant_search.py).
+    extension = stream.now()
+    stream.beats(lk.count_packet(0), gaps=[1] * 4)
+    scenario.train(1)
+    scenario.data(2)
+    scenario.idle(111)
+    scenario.data(3)
+    scenario.idle(DRAIN)
+
     def check(model, log):
         blocks = output_blocks(model)
-        expect(len(blocks) == 16 and all(user_of(block) == 1 for block in blocks), "every block out with weights and no loss")
+        pairs = [block for block in blocks if block.accepted < extension]
+        expect(len(pairs) == 16 and all(user_of(block) == 1 for block in pairs), "every block out with weights and no loss")
+        expect(len(blocks) == 21 and all(user_of(block) == 1 for block in blocks[16:]), "every block after the drain out with weights")
         expect(not model.lost_beats and not event_count(model, "lost") and not event_count(model, "busy"), "no loss")
 
-        # heads that waited two cycles take their bank
-        urgent = [(cycle, bank) for cycle, (waits, queued, _) in enumerate(log) for bank in range(2) if waits[bank] >= 2 and queued[bank]]
+        # Heads that waited two cycles take their bank, and both banks hold
+        # beats in some of those cycles. Pass 0 reads the other bank then,
+        # because a pass-0 unit's reads alternate between the banks and two
+        # refusals in a row end on a bank change, so the rule never refuses
+        # pass 0.
+        urgent = [(cycle, bank) for cycle, (waits, queued, _, _) in enumerate(log) for bank in range(2) if waits[bank] >= 2 and queued[bank]]
         expect(urgent, "heads that waited two cycles")
         expect(all(log[cycle][2][bank] for cycle, bank in urgent), "a head that waited two cycles is written")
-
-        # both banks holding beats at once
-        both = [cycle for cycle, bank in urgent if min(log[cycle][1]) > 0 and log[cycle][2][1 - bank]]
-        expect(both, "both banks written in one cycle, one by the wait rule")
-        expect(not any(min(waits) > 0 for waits, _, _ in log), "the two wait counts are never nonzero together")
+        expect(any(min(log[cycle][1]) > 0 for cycle, _ in urgent), "both banks hold beats while a head has waited two cycles")
+        expect(all(log[cycle][3][1 - bank] for cycle, bank in urgent), "pass 0 reads the other bank while a head that waited two cycles is written")
+        expect(not any(min(waits) > 0 for waits, _, _, _ in log), "the two wait counts are never nonzero together")
         expect(model.largest_capture_wait == 3, "largest capture wait %d" % model.largest_capture_wait)
 
     return scenario, check, {"change_order": True}
@@ -649,6 +717,38 @@ def case_burst_reset():
     return scenario, check, {"change_order": True}
 
 
+def case_pairs_base():
+    # The ECO case's stimulus under the base rule, which grants the same
+    scenario, check, _ = case_pairs()
+
+    def check_base(model):
+        _, _, log = capture_log(scenario.stream.cycles, change_order=False)
+        check(model, log)
+
+    return scenario, check_base, {}
+
+
+def extended(name, case, stream_name):
+    """An ECO case cut back after its last output, then a line-rate stream.
+    The case's own checks run on a model run of the case alone, which is
+    the same as the first part of the whole run."""
+    def factory():
+        scenario, check, options = case()
+        cycles = scenario.stream.cycles
+        cycles[:] = trim_drain(name, cycles)
+        alone = list(cycles)
+        stream_check = line_rate_stream(scenario, stream_name)
+
+        def check_both(model, log):
+            alone_model, _, alone_log = capture_log(alone)
+            check(alone_model, alone_log)
+            stream_check(model)
+
+        return scenario, check_both, options
+
+    return factory
+
+
 ECO_CASES = {
     "workload": case_workload_eco,
     "latency": rule_on(case_latency),
@@ -658,10 +758,10 @@ ECO_CASES = {
     "numeric": rule_on(case_numeric),
     "order": rule_on(case_order),
     "burst_eco": rule_on(lambda: case_burst(True)),
-    "pairs": case_pairs,
-    "training_gap": lambda: case_training_gap(EDGE_GAP),
-    "short_training_gap": lambda: case_training_gap(EDGE_GAP - 1),
-    "burst_reset": case_burst_reset,
+    "pairs": extended("pairs", case_pairs, "reference_updates"),
+    "training_gap": extended("training_gap", lambda: case_training_gap(EDGE_GAP), "repeated_training"),
+    "short_training_gap": extended("short_training_gap", lambda: case_training_gap(EDGE_GAP - 1), "alternating_training"),
+    "burst_reset": extended("burst_reset", case_burst_reset, "spaced_training"),
 }
 
 

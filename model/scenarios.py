@@ -4,6 +4,16 @@ import link as lk
 
 PERIOD = 320
 
+# Configuration beats of a line-rate stream, in cycles from the end of reset
+MASK_CYCLES = (0, 3, 6, 9, 11)
+NOISE_CYCLES = (13, 16)
+COUNT_CYCLES = (18, 21)
+FIRST_FRAME = 23
+
+# A reference packet has a header beat more than a block, so the frame
+# after it starts two cycles later.
+REFERENCE_PERIOD = PERIOD + 2
+
 
 class Scenario:
     """A stream plus what was sent, so outputs can be checked."""
@@ -18,10 +28,11 @@ class Scenario:
         self.stream.reset(reset_cycles)
         self.stream.idle(idle_cycles)
 
-    def configure(self, log2_count=0, mask=None, noise=None, reference=True, gap=2):
+    def configure(self, log2_count=0, mask=None, noise=None, reference=True, gap=2, with_noise=True):
         gaps = [gap] * 200
         self.stream.beats(lk.mask_packet(self.link.mask if mask is None else mask), gaps=gaps)
-        self.stream.beats(lk.noise_packet(self.link.noise_variance() if noise is None else noise), gaps=gaps)
+        if with_noise:
+            self.stream.beats(lk.noise_packet(self.link.noise_variance() if noise is None else noise), gaps=gaps)
         self.stream.beats(lk.count_packet(log2_count), gaps=gaps)
         if reference:
             self.stream.beats(lk.reference_packet(self.reference), period=PERIOD + 8)
@@ -51,3 +62,34 @@ class Scenario:
 
     def idle(self, cycles):
         self.stream.idle(cycles)
+
+    def at(self, offsets, beats):
+        """Beat k in cycle start + offsets[k], start being the present cycle."""
+        start = self.stream.now()
+        for offset, beat in zip(offsets, beats):
+            self.idle(start + offset - self.stream.now())
+            self.stream.beats([beat])
+
+    def line_rate(self, log2_count, frames):
+        """Mask, noise and count packets from the present cycle, which must
+        be the end of reset, then the reference and the frames back to back.
+        Frames are R (the reference), T (the training block) and D (a new
+        data block), and beat b of a frame comes in cycle start + floor(5b/2)."""
+        start = self.stream.now()
+        packets = lk.mask_packet(self.link.mask) + lk.noise_packet(self.link.noise_variance()) + lk.count_packet(log2_count)
+        self.at(MASK_CYCLES + NOISE_CYCLES + COUNT_CYCLES, packets)
+
+        frame_start = start + FIRST_FRAME
+        for kind in ["R"] + list(frames):
+            if kind == "R":
+                beats, period = lk.reference_packet(self.reference), REFERENCE_PERIOD
+            elif kind == "T":
+                beats, period = lk.block_beats(self.training, training=True), PERIOD
+            else:
+                transmitted, received = self.link.data_block()
+                self.sent.append(transmitted)
+                beats, period = lk.block_beats(received), PERIOD
+            self.idle(frame_start - self.stream.now())
+            self.at([5 * index // 2 for index in range(len(beats))], beats)
+            frame_start += period
+        self.idle(frame_start - self.stream.now())
