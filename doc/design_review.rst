@@ -267,15 +267,14 @@ Specification now carries that figure as the planned size.
        sequence of four loses a block too, because the rule takes cycles
        from pass 0 with evenly spaced beats as well.
      - serious
-     - No fix within the change order's budget. In the model, count
-       thresholds of 1 to 3 and a win only on a full queue all still lose
-       pairs right after training, and only a third queue entry per bank
-       avoids it. Interface, Change order now gives the input rule for
-       the front end's approval: bursts of at most two blocks, 640 cycles
-       from an evenly spaced block to a burst, and 640 cycles after a
-       sequence of four or eight before data.
-     - ``training_gap`` (36 cycles, no loss), ``short_training_gap``
-       (35 cycles, the loss asserted), ``pairs``, ``workload`` of
+     - No fix within the change order's budget. The line-rate change
+       (L1 to L6) interleaves the capture banks, after which pass 0
+       keeps its pace with evenly spaced beats and the rule never acts.
+       Interface, Change order gives the input rule for the front end's
+       approval: bursts of at most two blocks, and 8 cycles from an
+       evenly spaced block to a burst (the model's edge is 4).
+     - ``training_gap`` (2 cycles, no loss), ``short_training_gap``
+       (1 cycle, the loss asserted), ``pairs``, ``workload`` of
        ``tests/cases_eco``, model runs over gaps and random burst streams
      - passed (bench on the patched RTL, model runs); the input rule
        awaits the front end's approval
@@ -441,8 +440,9 @@ Specification now carries that figure as the planned size.
        model the alternation, two training blocks per data block and
        five pairs per reference hold down to 308 cycles a block.
      - model runs of these streams at 320 to 300 cycles; grant traces of
-       the RTL on them (tests/grants); testbench cases
-     - passed (model and grant traces); testbench: see Status of the cases
+       the RTL on them; the testbench's ``alternating_training`` and
+       ``repeated_training`` runs and the extended ECO cases
+     - passed (model, grant traces, both benches)
    * - L2
      - An accumulate step of a new sequence's first block can be
        granted in the cycle whose A+15 holds a weight write, two

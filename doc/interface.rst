@@ -821,9 +821,15 @@ below. They are an input rule that the front end's owners must approve.
        the average stays at 320 cycles a block
    * - training blocks, reference and configuration packets
      - evenly spaced, as in the base revision
+   * - from the last beat of an evenly spaced block (training, data or
+       reference) to the first beat of a burst
+     - at least 8 cycles
 
-A burst may follow any frame at once. In the model a pair loses nothing
-from one cycle after the last beat of a training sequence of any length,
-with or without a pair before that sequence, of an evenly spaced data
-block or of a reference, while three blocks back to back lose the third.
-The ``training_gap`` case sends a pair right after a sequence of four.
+The second block of a pair takes the slot of the block before the pair,
+which forward pass 0 may still be reading a few cycles after that
+block's last beat. In the model a pair 3 cycles after an evenly spaced
+block lost a block in 40 of 200 random streams, and none lost anything
+with 4 cycles or more. The ``training_gap`` and ``short_training_gap``
+cases send pairs 2 and 1 cycles after the last beat of a sequence of
+four: the first stream loses nothing, the second the second block of
+its first pair.
