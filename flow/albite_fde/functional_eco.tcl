@@ -127,13 +127,14 @@ proc nearest_copy {copies point} {
     return $best
 }
 
-proc permutations {items} {
-    if {[llength $items] <= 1} {
-        return [list $items]
+# ordered choices of count items from a list
+proc arrangements {items count} {
+    if {$count == 0} {
+        return [list {}]
     }
     set result {}
     foreach item $items {
-        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+        foreach rest [arrangements [lsearch -all -inline -not -exact $items $item] [expr {$count - 1}]] {
             lappend result [linsert $rest 0 $item]
         }
     }
@@ -400,9 +401,10 @@ foreach flop $flops {
 }
 
 # splices
-# Each short chain takes one new flop, after the chain flop nearest to it whose clock comes no
-# more than splice_skew before the new flop's leaf. Of every assignment of flops to chains, the
-# one with the least total distance is taken. The last flop of a chain is no candidate, so that
+# Each new flop goes into its own chain that is one flop short, after the chain flop nearest to
+# it whose clock comes no more than splice_skew before the new flop's leaf, so the chains stay
+# within one flop of each other. Of every assignment of flops to short chains, the one with the
+# least total distance is taken. The last flop of a chain is no candidate, so that
 # the ends stay port registers. On the first 1.1 base the nearest flop of chain 12 was clocked
 # 29 ps before the new flop's leaf at FF (fe1.wdata[51], on a leaf of the forward unit's clock),
 # and the link into the new flop missed hold by 43 ps at SS.
@@ -414,7 +416,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend short_chains $chain
     }
 }
-if {[llength $short_chains] != [llength $flops]} {
+if {[llength $short_chains] < [llength $flops]} {
     error "[llength $short_chains] chains one flop short, for [llength $flops] new flops"
 }
 set nearest [dict create]
@@ -440,7 +442,7 @@ foreach flop $flops {
     }
 }
 set best_total ""
-foreach order [permutations $short_chains] {
+foreach order [arrangements $short_chains [llength $flops]] {
     set total 0
     foreach flop $flops chain $order {
         incr total [lindex [dict get $nearest $flop $chain] 1]
@@ -521,9 +523,11 @@ if {$moved_now} {
 check_placement -verbose
 
 # chains after the splices, walked from scan_out back to scan_in
+set base_total [tcl::mathop::+ {*}$lengths]
 set lengths [check_scan_chains $chain_count]
-if {[lsort -unique $lengths] ne $longest} {
-    error "chain lengths [lsort -integer -unique $lengths] after the splices, not $longest"
+if {[tcl::mathfunc::max {*}$lengths] != $longest || [tcl::mathfunc::min {*}$lengths] < $longest - 1
+        || [tcl::mathop::+ {*}$lengths] != $base_total + [llength $flops]} {
+    error "chain lengths [lsort -integer -unique $lengths] after the splices, not [expr {$longest - 1}] to $longest with [llength $flops] more flops"
 }
 set chain_file [open $out/chains.txt w]
 puts $chain_file "# chain position instance x_um y_um"
@@ -598,7 +602,7 @@ puts $report "scan hold buffers: [llength $hold_buffers]"
 foreach line $hold_lines {
     puts $report "  $line"
 }
-puts $report "chains: $chain_count of $longest flops"
+puts $report "chains: $chain_count of [tcl::mathfunc::min {*}$lengths] to $longest flops"
 puts $report "nets changed: [llength $nets]"
 foreach net [lsort [lmap net $nets {$net getName}]] {
     puts $report "  $net"
