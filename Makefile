@@ -22,7 +22,8 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Each stage reruns only when the content of its inputs (and the variables it exports) changes.
-# The stamp holds a sha256 of both and is written after the stage succeeds.
+# The stamp holds a sha256 of both and is written after the stage succeeds. Synthesis takes its
+# file list from RTL_FILES, so the design file, which also lists the testbench runs, is no input.
 define stage
 	@mkdir -p $(BUILD_DIR)/$(1); \
 	digest=$$( (sha256sum $(2); env | grep -E '^(DESIGN_NAME|RTL_FILES|SLOW_LIBS|FAST_LIBS|DONT_USE|SYNTH_DONT_USE|TAP_CELL|SITE|.*_LAYER|SCHED_INSTANCE)=' | sort) | sha256sum | cut -d' ' -f1); \
@@ -42,7 +43,7 @@ endef
 flow: place check-floorplan
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) $(BLOCK_SETUP) $(LIB)/synth.tcl $(LIB)/register_names.py $(SDC_FUNC),yosys -q -l $(BUILD_DIR)/synth/yosys.log -c $(LIB)/synth.tcl)
+	$(call stage,synth,$(RTL_FILES) $(BLOCK_SETUP) $(LIB)/synth.tcl $(LIB)/register_names.py $(SDC_FUNC),yosys -q -l $(BUILD_DIR)/synth/yosys.log -c $(LIB)/synth.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,$(BUILD_DIR)/synth/synth.v $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/floorplan.tcl $(LIB)/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl,$(OPENROAD) $(LIB)/floorplan.tcl)
