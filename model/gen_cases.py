@@ -65,6 +65,51 @@ def user_of(block):
     return (int(block.capture_loss or block.estimator_loss) << 1) | int(block.weights_valid)
 
 
+class GrantLines:
+    def __init__(self):
+        self.lines = []
+
+    def write(self, text):
+        self.lines.append(text.split())
+
+
+def grant_trace(cycles, change_order):
+    trace = GrantLines()
+    model, _ = am.run(cycles, change_order=change_order, trace=trace)
+    return model, trace.lines
+
+
+def held_barriers(model, lines):
+    """Inverse pass-0 starts in slot 0 in a cycle s in which the block in
+    slot 1 has written back pass p-1 before s and reads pass p after s,
+    as (s, p)."""
+    def first_read(code, after, slot=None):
+        for fields in lines:
+            if int(fields[0]) <= after:
+                continue
+            for field in fields[1:]:
+                parts = field.split(":")
+                if parts[0] == code and (slot is None or int(parts[2], 16) // 64 == slot):
+                    return int(fields[0])
+        return None
+
+    found = []
+    data = model.data_blocks
+    for number in range(1, len(data) - 1, 2):
+        waiting, starting = data[number], data[number + 1]
+        if waiting.inverse_last_read[0] is None or starting.inverse_last_read[0] is None:
+            continue
+        start = first_read("ip0", waiting.inverse_last_read[0])
+        for pass_index in range(1, 4):
+            written = waiting.inverse_last_writeback[pass_index - 1]
+            if written is None or written >= start:
+                continue
+            read = first_read("ip%d" % pass_index, written, slot=1)
+            if read is not None and read > start:
+                found.append((start, pass_index))
+    return found
+
+
 # Cases
 
 def case_workload():
@@ -141,6 +186,15 @@ def case_config():
     scenario.data(4)
     scenario.idle(DRAIN)
 
+    # A reference and a data block back to back at one beat a cycle. The
+    # data block's forward result is ready long before the copy ends, so
+    # its inverse pass 0 starts on the copy's retirement.
+    stream.cycles[:] = trim_drain("config", stream.cycles)
+    back_to_back = stream.now()
+    stream.beats(lk.reference_packet(scenario.reference), gaps=[0] * 129)
+    scenario.data(1, burst=True)
+    scenario.idle(DRAIN)
+
     def check(model):
         blocks = [block for block in output_blocks(model) if block.accepted < backlog]
         expect(len(blocks) == 5, "five data blocks out")
@@ -148,13 +202,21 @@ def case_config():
         expect([user_of(block) for block in blocks] == [1, 1, 3, 1, 3], "flags %s" % [user_of(b) for b in blocks])
         expect(event_count(model, "weights withheld") == 1, "sequence with a reference inside is withheld")
 
-        later = [user_of(block) for block in output_blocks(model) if block.accepted >= backlog]
+        later = [user_of(block) for block in output_blocks(model) if backlog <= block.accepted < back_to_back]
         expect(later == [1] * 4, "flags after the backlog %s" % later)
-        reference = [block for block in model.all_blocks if block.kind == "reference"][-1]
+        reference = [block for block in model.all_blocks if block.kind == "reference" and block.accepted < back_to_back][-1]
         training = model.all_blocks[model.all_blocks.index(reference) + 1]
         expect(training.kind == "training" and training.forward_last_writeback[3] < reference.retired,
                "the training block after the reference waits for the copy")
         expect(not [event for event in model.events if event[0] >= backlog and any(word in event[1] for word in LOSS_EVENTS)], "no loss in the backlog")
+
+        reference = model.all_blocks[-2]
+        data = model.all_blocks[-1]
+        expect(reference.kind == "reference" and data.kind == "data" and reference.accepted >= back_to_back, "reference and data block accepted")
+        expect(data.forward_last_writeback[3] < reference.retired, "the data block's forward result is written before the copy retires")
+        expect(data.retired == reference.retired + 1, "the data block retires in the cycle after the copy")
+        expect(data.inverse_last_read[0] == data.retired + 64, "its inverse pass 0 runs without a wait from the cycle after")
+        expect(user_of(data) == 1, "the data block comes out with weights")
 
     return scenario, check, {}
 
@@ -308,14 +370,22 @@ def case_numeric():
     stream.beats(lk.mask_packet(lk.make_mask(("high",))), gaps=[1] * 8)
     scenario.train(1)
     scenario.data(2)
+
+    # The weak block comes first this time, so the accumulators of every
+    # step, not only the first, are shifted to the second block's exponent.
+    stream.beats(lk.count_packet(1), gaps=[1] * 4)
+    scenario.train(1, scale=0.25)
+    scenario.train(1)
+    scenario.data(2)
     scenario.idle(DRAIN)
 
     def check(model):
         training = [block for block in model.all_blocks if block.kind == "training"]
         expect(training[0].forward_exponent != training[1].forward_exponent, "training exponents differ")
+        expect(training[-2].forward_exponent < training[-1].forward_exponent, "the second block of the last sequence has the larger exponent")
         expect(model.noise == 16, "noise raised to its floor")
         blocks = output_blocks(model)
-        expect(len(blocks) == 5 and all(user_of(block) == 1 for block in blocks), "five blocks with weights")
+        expect(len(blocks) == 7 and all(user_of(block) == 1 for block in blocks), "seven blocks with weights")
         masked = blocks[2]
         expect(all(symbol == (0, 0) for symbol in masked.output_symbols), "all bins masked gives zero symbols")
 
@@ -509,6 +579,9 @@ def write_case(name, directory, grants_directory=None):
 # data that may follow it in the ECO revision (Interface, Change order).
 ECO_GAP = 640
 
+# Data blocks and the pause after them in the pairs case's extension
+HELD_BARRIER = (3, 72)
+
 # Cycles from the last training beat to the first beat of a pair at which
 # the model's first pair after a sequence of four just keeps its slots.
 # One cycle less and the second block finds the last training block's slot
@@ -615,24 +688,28 @@ def case_pairs():
     scenario.data(16, burst=True, group=2)
     scenario.idle(DRAIN)
 
-    # After the drain, a sequence of one and five data blocks with a pause
+    # After the drain, a sequence of one and six data blocks with a pause
     # start inverse pass 0 in slot 0 while the block in slot 1 waits at its
     # met pass barrier, so a start that also cleared slot 1's pass count
-    # shows at the ports. Few pauses meet that wait, and 111 cycles is one
-    # of them (model/mutant_search.py).
+    # shows at the ports. Few pauses meet that wait. Three blocks and 72 or
+    # 73 cycles do on this RTL (model/mutant_search.py).
     extension = stream.now()
     stream.beats(lk.count_packet(0), gaps=[1] * 4)
     scenario.train(1)
-    scenario.data(2)
-    scenario.idle(111)
+    scenario.data(HELD_BARRIER[0])
+    scenario.idle(HELD_BARRIER[1])
     scenario.data(3)
     scenario.idle(DRAIN)
+    alone = list(stream.cycles)
 
     def check(model, log):
         blocks = output_blocks(model)
         pairs = [block for block in blocks if block.accepted < extension]
         expect(len(pairs) == 16 and all(user_of(block) == 1 for block in pairs), "every block out with weights and no loss")
-        expect(len(blocks) == 21 and all(user_of(block) == 1 for block in blocks[16:]), "every block after the drain out with weights")
+        expect(len(blocks) == 19 + HELD_BARRIER[0] and all(user_of(block) == 1 for block in blocks[16:]), "every block after the drain out with weights")
+        traced, lines = grant_trace(alone, model.change_order)
+        held = [start for start, _ in held_barriers(traced, lines) if start >= extension]
+        expect(held, "an inverse pass-0 start in slot 0 while slot 1 waits at its met barrier")
         expect(not model.lost_beats and not event_count(model, "lost") and not event_count(model, "busy"), "no loss")
 
         # Heads that waited two cycles take their bank, and both banks hold

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stimulus search for mutant 4 of the ECO revision's mutant draw."""
+"""Stimulus search for survivors of the sign-off mutant draw, one mutant beside the RTL."""
 
 import argparse
 import concurrent.futures
@@ -33,11 +33,16 @@ ORIGINAL = "          inv_passes_written[p0i_block[0]] <= 2'd0;\n"
 # this line at 1, so a pass-0 start in slot 0 clears slot 1 as well. The
 # value mutation writes 2 into the started slot instead. The control
 # mutation writes 1, which lets pass 1 run before pass 0 has written, so it
-# must show at the ports.
+# must show at the ports. Mutant 23 reads the copy's retirement two stages
+# early in the copy reservation line, and mutant 90 holds the estimator's
+# first-step input high.
 MUTATIONS = {
-    "decode": ORIGINAL + "          inv_passes_written[1] <= 2'd0;\n",
-    "value": "          inv_passes_written[p0i_block[0]] <= 2'd2;\n",
-    "control": "          inv_passes_written[p0i_block[0]] <= 2'd1;\n",
+    "decode": ("sched", ORIGINAL, ORIGINAL + "          inv_passes_written[1] <= 2'd0;\n"),
+    "value": ("sched", ORIGINAL, "          inv_passes_written[p0i_block[0]] <= 2'd2;\n"),
+    "control": ("sched", ORIGINAL, "          inv_passes_written[p0i_block[0]] <= 2'd1;\n"),
+    "copy_early": ("sched", "  assign copy_done_entry = copy_line[COPY_DELAY + 2];\n",
+                   "  assign copy_done_entry = copy_line[COPY_DELAY];\n"),
+    "first_step": ("albite_fde", "    .acc_first_step (acc_first_step),\n", "    .acc_first_step (1'b1),\n"),
 }
 
 SIMULATION_SECONDS = 120
@@ -65,28 +70,38 @@ def replace_once(text, old, new, what):
     return text.replace(old, new)
 
 
-def make_mutant(eco_rtl, mutation, generated):
-    with open(os.path.join(eco_rtl, "sched.sv")) as handle:
-        sched = handle.read()
-    with open(os.path.join(eco_rtl, "albite_fde.sv")) as handle:
+def make_mutant(rtl, mutation, generated):
+    module, original, changed = MUTATIONS[mutation]
+    with open(os.path.join(rtl, "albite_fde.sv")) as handle:
         top = handle.read()
-
-    sched = replace_once(sched, "module sched (", "module sched_mutant (", "sched.sv")
-    sched = replace_once(sched, ORIGINAL, MUTATIONS[mutation], "sched.sv")
     top = replace_once(top, "module albite_fde (", "module albite_fde_mutant (", "albite_fde.sv")
-    top = replace_once(top, "  sched u_sched (", "  sched_mutant u_sched (", "albite_fde.sv")
-
-    paths = [os.path.join(generated, "sched_mutant.sv"), os.path.join(generated, "albite_fde_mutant.sv")]
-    for path, text in zip(paths, (sched, top)):
+    if module == "albite_fde":
+        top = replace_once(top, original, changed, "albite_fde.sv")
+        path = os.path.join(generated, "albite_fde_mutant.sv")
         with open(path, "w") as handle:
-            handle.write(text)
+            handle.write(top)
+        return [path]
+
+    with open(os.path.join(rtl, module + ".sv")) as handle:
+        text = handle.read()
+    text = replace_once(text, "module %s (" % module, "module %s_mutant (" % module, module + ".sv")
+    text = replace_once(text, original, changed, module + ".sv")
+    instance = re.findall(r"^  %s (u_\w+) \(" % module, top, re.M)
+    if len(instance) != 1:
+        fail("albite_fde.sv: expected one instance of %s, found %d" % (module, len(instance)))
+    top = replace_once(top, "  %s %s (" % (module, instance[0]), "  %s_mutant %s (" % (module, instance[0]), "albite_fde.sv")
+
+    paths = [os.path.join(generated, module + "_mutant.sv"), os.path.join(generated, "albite_fde_mutant.sv")]
+    for path, content in zip(paths, (text, top)):
+        with open(path, "w") as handle:
+            handle.write(content)
     return paths
 
 
-def sched_registers(eco_rtl, generated):
+def sched_registers(rtl, generated):
     """Every signal that an always_ff block of sched.sv assigns, compared
     between the two instances by the harness."""
-    with open(os.path.join(eco_rtl, "sched.sv")) as handle:
+    with open(os.path.join(rtl, "sched.sv")) as handle:
         text = handle.read()
 
     names = []
@@ -110,16 +125,16 @@ def sched_registers(eco_rtl, generated):
     return names
 
 
-def build_harness(build, eco_rtl, mutation, threads):
+def build_harness(build, rtl, mutation, threads):
     generated = os.path.join(build, mutation, "generated")
     shutil.rmtree(os.path.join(build, mutation), ignore_errors=True)
     os.makedirs(generated)
-    mutant_files = make_mutant(eco_rtl, mutation, generated)
-    registers = sched_registers(eco_rtl, generated)
+    mutant_files = make_mutant(rtl, mutation, generated)
+    registers = sched_registers(rtl, generated)
 
     if not CELL_MODELS:
         fail("no kit cell models in tests/fourstate")
-    sources = CELL_MODELS + SRAM_MODELS + [os.path.join(eco_rtl, name + ".sv") for name in RTL_ORDER]
+    sources = CELL_MODELS + SRAM_MODELS + [os.path.join(rtl, name + ".sv") for name in RTL_ORDER]
     sources += mutant_files + [HARNESS]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
@@ -284,31 +299,41 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_search"), help="scratch folder")
     parser.add_argument("--eco-rtl", help="an existing patched RTL copy, instead of applying eco/ to rtl/")
+    parser.add_argument("--base", action="store_true", help="the base revision's RTL and cases instead of the ECO revision's")
     parser.add_argument("--mutation", choices=sorted(MUTATIONS), default="decode")
     parser.add_argument("--families", default="seeds,rate,pause,extend,jitter",
-                        help="comma-separated: seeds (tests/cases_eco), rate, pause, extend, jitter")
+                        help="comma-separated: seeds (the revision's cases), rate, pause, extend, jitter")
+    parser.add_argument("--stimulus", nargs="*", default=[], help="further stimulus files, as written by gen_cases.py")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
     families = arguments.families.split(",")
     began = time.time()
 
     os.makedirs(arguments.build, exist_ok=True)
-    eco_rtl = os.path.abspath(arguments.eco_rtl) if arguments.eco_rtl else make_eco_rtl(arguments.build)
-    missing = [name for name in RTL_ORDER if not os.path.exists(os.path.join(eco_rtl, name + ".sv"))]
+    if arguments.base:
+        rtl = os.path.join(ROOT, "rtl")
+    else:
+        rtl = os.path.abspath(arguments.eco_rtl) if arguments.eco_rtl else make_eco_rtl(arguments.build)
+    missing = [name for name in RTL_ORDER if not os.path.exists(os.path.join(rtl, name + ".sv"))]
     if missing:
-        fail("%s lacks %s" % (eco_rtl, ", ".join(name + ".sv" for name in missing)))
-    executable, registers = build_harness(arguments.build, eco_rtl, arguments.mutation, arguments.jobs)
+        fail("%s lacks %s" % (rtl, ", ".join(name + ".sv" for name in missing)))
+    executable, registers = build_harness(arguments.build, rtl, arguments.mutation, arguments.jobs)
     print("built the %s mutant against %s, %d scheduler registers compared, %.0f s"
-          % (arguments.mutation, eco_rtl, len(registers), time.time() - began))
+          % (arguments.mutation, rtl, len(registers), time.time() - began))
 
     stimuli = os.path.join(arguments.build, "stimuli")
     os.makedirs(stimuli, exist_ok=True)
     work = []
     if "seeds" in families:
-        for path in sorted(glob.glob(os.path.join(ROOT, "tests", "cases_eco", "*.stim.hex"))):
+        cases = os.path.join(ROOT, "tests", "cases" if arguments.base else "cases_eco")
+        for path in sorted(glob.glob(os.path.join(cases, "*.stim.hex"))):
             work.append((executable, "seed_" + os.path.basename(path)[:-9], path, None, None))
         if not work:
-            fail("no cases in tests/cases_eco")
+            fail("no cases in " + cases)
+    for path in arguments.stimulus:
+        if not os.path.exists(path):
+            fail("no stimulus " + path)
+        work.append((executable, "file_" + os.path.basename(path).split(".")[0], os.path.abspath(path), None, None))
     for name, function, parameters in plans(families):
         work.append((executable, name, os.path.join(stimuli, name + ".stim.hex"), function, parameters))
 

@@ -1,27 +1,34 @@
 Mutant survivors
 ================
 
-The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic. The
-testbench catches 28 of 30 and 18 of 20, with three and two of the draw proved equivalent, so
-both bars pass (85% and 70%). Four mutants survive. We looked at each one to see whether some
-input sequence shows it at the ports. None was found, so the testbench gained no test for them.
-Mutant 6 is now caught at gate level by the scan shift simulation, which the sign-off check does
-not run. The table gives the reason for each and what covers it instead.
+The sign-off mutation check draws 30 mutants over all modules and 20 more in control logic, and
+both revisions draw the same ones. On the RTL after the estimator change the testbench caught 26
+of 30 and 17 of 20 (86.7% and 85.0%), with three and two of the draw proved equivalent. Seven
+mutants survived. We found inputs that show three of them at the ports (4, 23 and 90), and three
+cases of both revisions now carry those inputs. The other four are the ones we had looked at
+before, numbered 6, 13, 100 and 101 in the earlier draw, and they survive for the reasons given
+in the table.
 
-The testbench gained one check while we looked. While ``m_axis_tvalid`` is low, the data, last
-and user outputs must be zero (Interface, "Output blocks"). Until now only valid
-beats were compared. In a scratch copy where the egress drove ``m_axis_tdata`` from its staging
-register, every run failed with
+The testbench gained one check in the earlier round. While ``m_axis_tvalid`` is low, the data,
+last and user outputs must be zero (Interface, "Output blocks"). Until then only valid beats were
+compared. In a scratch copy where the egress drove ``m_axis_tdata`` from its staging register,
+every run failed with
 ``cycle 3: m_axis_tvalid is low but data ba822cf1473d9952 last 0 user 00 are not zero``.
-The check catches none of the four survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no output shows it
+     - Why it survived, and what shows it now
      - Covered by
+   * - 4 (all)
+     - bit 1 of the write decode of ``inv_passes_written`` stuck at 1, so an inverse pass-0
+       start in slot 0 clears slot 1's pass count as well
+     - It shows only if the start comes while the block in slot 1 waits at a met pass barrier.
+       That block then never starts its pass and the outputs stop. The 111-cycle pause in the
+       pairs extension met that wait before the estimator change, but no longer does.
+     - ``pairs``, now three data blocks and a 72-cycle pause
    * - 6 (all)
      - test enable of the forward engine's clock gate inverted, so its clock always runs in
        functional mode and follows the engine's activity in scan mode with ``scan_en`` high
@@ -31,25 +38,89 @@ The check catches none of the four survivors.
        which leaves out those enables.
      - the scan shift simulation, which fails on a netlist with this fault, see "Mutant 6 in
        scan mode"
-   * - 13 (all)
+   * - 14 (all)
      - the equalizer's coarse shift for ``near_im`` taken from ``shift_line[0]``, one cycle early
      - The shift changes only at the first weight step after a training sequence. The mutant
        would show only if that step came in the cycle after a data block's last equalizer step,
        and the shift fell to 15 or less, and out-of-band bins 126, 127, 254 and 255 had
-       weights. The estimator has to retire the block and run 64 accumulate steps first.
-     - no input found, see "Mutant 13 timing search"
-   * - 100 (control)
+       weights.
+     - no input found, see "Mutant 14 timing search"
+   * - 23 (all)
+     - the copy's retirement read from stage 4 of the copy reservation line instead of stage 6,
+       so reference-valid is set and the reference retires two cycles early
+     - An earlier retirement is seen only if the block after the reference waits for it. In
+       every case the block after a reference finished its forward transform after the copy.
+     - ``config``, a reference and a data block back to back at one beat a cycle
+   * - 90 (control)
+     - ``acc_first_step`` held at 1 at the estimator, so every accumulate step reloads the
+       exponent alignment and clears the magnitude register used for F
+     - The alignment after the first step is zero when the first block of a sequence has the
+       largest exponent, which held in every case. The cleared magnitude changed no output in
+       them either.
+     - ``numeric``, a sequence of two with the weak block first
+   * - 102 (control)
      - ``u_fwd.flow[0]`` stuck at 1 where ``butterfly_legs`` reloads
      - ``flow[0]`` is ``start_unit`` one cycle late, so the second operand always loads in the
        cycle after the first. After that, ``butterfly_legs`` already equals ``unit_b``. Results
        from before the first unit are never taken.
      - equivalent at the ports by this argument
-   * - 101 (control)
+   * - 104 (control)
      - reset of ``u_inv.slot_exponent`` lost
      - The exponent is read only at the last unit of pass 3. After a reset, the scheduler
        restarts inverse pass 0, and its first write sets the slot before any read. Blocks in
        flight at the reset are dropped.
      - equivalent at the ports by this argument
+
+Inputs for mutants 4, 23 and 90
+-------------------------------
+
+``model/mutant_search.py`` runs the RTL and one mutant side by side in Verilator and reports the
+first cycle in which the ports differ. It now takes the mutants of 23 (``copy_early``) and 90
+(``first_step``) beside the three forms of mutant 4, runs the base RTL with ``--base``, and replays
+given stimulus files with ``--stimulus``.
+
+For mutant 4 we ran the stimulus families of the earlier search on the ECO RTL. The run was
+stopped during the extension family, after the evenly spaced streams, the paused streams and the
+pairs extensions. In the pairs extension the mutant shows for two data blocks with a pause of 54,
+85 or 101 cycles, three blocks with 72 or 73 cycles and four blocks with 98 cycles, and for no
+other pause from 0 to 129. We took three blocks and 72 cycles because the next cycle works too.
+The case's check now runs the model with a grant trace and asserts that an inverse pass-0 start
+in slot 0 falls after the last write-back of a slot-1 pass and before that block's next pass reads.
+Without the change the check fails on both revisions.
+
+Mutant 23 needs a data block whose forward result is ready before the reference's last ``ref``
+write. A reference at one beat a cycle followed at once by a data block does this. In the model,
+the data block's last forward write-back is about 110 cycles ahead of the copy's retirement, so it
+retires in the next cycle and its inverse pass 0 runs its 64 reads without a wait. The config
+case checks exactly these three points.
+
+Mutant 90 needs a later block of a sequence with a larger exponent than the first. The numeric
+case now ends with a sequence of two in which the first block is sent at a quarter of the level,
+with forward exponents 3 and 5 in the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Shown in the base cases
+     - Shown in the ECO cases
+     - First differing output
+   * - 4 (``decode``)
+     - ``pairs``
+     - 1 of 12
+     - 1 of 12, 0 before the change
+     - cycle 11,977, ``m_axis_tvalid`` low in the mutant
+   * - 23 (``copy_early``)
+     - ``config``
+     - 1 of 12
+     - 1 of 12
+     - cycle 10,759, the mutant's block two cycles early
+   * - 90 (``first_step``)
+     - ``numeric``
+     - 1 of 12, 0 before the change
+     - 1 of 12
+     - cycle 5,448, different equalized data
 
 Mutant 6 in scan mode
 ---------------------
@@ -130,7 +201,7 @@ The alternating bits toggle every flop on every edge, so each edge costs more th
 side by side on the clock-tree netlist, the simulation took 10 min 25 s against 8 min 19 s for
 the previous version, and 8 min 10 s against 6 min 24 s in a second pair on the routed netlist.
 
-Mutant 13 timing search
+Mutant 14 timing search
 -----------------------
 
 Weights are written in place, so the first weight step of a sequence waits for the last inverse
@@ -168,17 +239,41 @@ step nearest a pass-0 grant, F either stayed at 21 or rose from its reset value 
 first sequence after reset. In that case the data block before had no valid weights, so its
 equalized values are zero whatever the shift. This is evidence, not a proof.
 
+The search was made before the estimator change (fetch, step and weight lanes, steps in the
+weight order) and has not been repeated on the present RTL. Data blocks now read each weight
+word once it is written, so the gap measured above no longer bounds the case.
+
 Runs
 ----
 
-The runs were made on the eight testbench runs from a zero start and from a random start,
-with each mutant applied to a copy of the RTL. ``signoff run --only
-design,bench,coverage,mutants`` then passed with the new check: coverage was 98.7% of lines
-and 97.5% of branches, and the mutant draw and verdicts were unchanged. The proofs for 13, 100
-and 101 hit their time limit without a verdict. All eight runs together take about 0.25 s.
+Both revisions were run with ``signoff run --only lock,design,bench,mutants -j 2``, the ECO
+revision after ``make eco-rtl``. All four groups passed on both, with the same draw and
+survivors. Only the config, numeric and pairs cases changed, and the other cases came out of
+``gen_cases.py`` unchanged.
 
-With the scan-mode comparison and the timing search above, ``signoff run --only
-lock,design,bench,mutants`` passed all four groups with the same draw and verdicts, 28 of 30
-caught (93.3%) and 18 of 20 (90.0%), with 6, 13, 100 and 101 surviving. Coverage and gate
-simulation were not run again, since no testbench file changed. The scan shift simulation with
-mutant 6 ran on the clock-tree netlist only, not on the routed one.
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bench runs
+     - All mutants, before
+     - All mutants, after
+     - Control mutants, before
+     - Control mutants, after
+   * - base
+     - 11, all pass
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85.0%)
+     - 18 of 20 (90.0%)
+   * - ECO
+     - 12, all pass
+     - 26 of 30
+     - 28 of 30 (93.3%)
+     - 17 of 20
+     - 18 of 20 (90.0%)
+
+The ECO figures before the change are from the same draw on the same cases and were not run
+again here. In both revisions 6, 14, 102 and 104 survive. The block interval stays at 314.8 and
+the latency at 819 cycles. Coverage and gate simulation were not run. The search for mutant 4
+did not reach the jitter family and the last of the extension cases.
