@@ -238,3 +238,21 @@ Runs
      - 0
      - 25 cells added, 16,001.8 um2 of cells, 3,089 hold cells, 89.1 mW
      - Power and area recovery
+   * - line-rate change, first version (four-step fetch queue), trial layout
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,142 um2 design area at placement (57%)
+     - Line rate with training and references close together
+   * - line-rate change, base layout (``8b9549a`` RTL)
+     - detailed route and timing ECO
+     - +37.6 ps (SS, flow estimate)
+     - 0
+     - +3.1 ps after 16 flavor swaps (-2.3 ps before)
+     - 0
+     - 0
+     - 107,028 cells at synthesis, 21,670 um2 design area at global route (59%), 3,109 hold cells
+     - Line rate with training and references close together
