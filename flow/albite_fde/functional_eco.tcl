@@ -504,6 +504,29 @@ foreach flop $flops chain $best_order {
     lappend hold_buffers $buffer
     dict set hold_ahead $buffer $following
 }
+
+# The splice rule compares clock arrivals at SS, and the FF tree can differ: on the 1.2 base the
+# flop before u_sched.capture_wait[0][0] was clocked 1.3 ps after the new flop's leaf at SS but
+# 39 ps before it at FF, and the link missed hold by 7.0 ps there. Each link into a new flop
+# therefore gets two buffers of the same kind ahead of its SI.
+foreach flop $flops chain $best_order {
+    set link [[find_iterm $flop SI] getNet]
+    set ahead_net $link
+    foreach stage {0 1} {
+        set buffer [odb::dbInst_create $block $hold_master "eco_scan_in_hold_${chain}_$stage"]
+        set hold_net [odb::dbNet_create $block "eco_scan_in_hold_net_${chain}_$stage"]
+        rewire [find_iterm $buffer A] $ahead_net
+        rewire [find_iterm $buffer Y] $hold_net
+        lassign [$flop getLocation] x y
+        $buffer setOrient R0
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend hold_buffers $buffer
+        dict set hold_ahead $buffer $flop
+        set ahead_net $hold_net
+    }
+    rewire [find_iterm $flop SI] $ahead_net
+}
 eco_legalize $hold_buffers
 foreach buffer $hold_buffers {
     set following [dict get $hold_ahead $buffer]
