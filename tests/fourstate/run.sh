@@ -23,6 +23,19 @@ for file in $(jq -r '.files[]' "$root/designs/albite_fde.json"); do
       source=$(realpath "$replacement")
     fi
   done
+  # Icarus 13 stops on an internal assertion at a member of a constant element of an unpacked
+  # array of structs in a continuous assignment (sched's acc_write_meets_weight), so sched is read
+  # through a copy that takes that element into a variable first. The rewrite must find its line.
+  if [ "$(basename "$source")" = "sched.sv" ]; then
+    pattern='assign acc_write_meets_weight = wgt_line\[EST_WEIGHT_DELAY - EST_ACC_DELAY - 1\]\.valid;'
+    if ! grep -q "$pattern" "$source"; then
+      echo "FAIL fourstate: the line that Icarus can't read is gone from $source, so the rewrite no longer applies"
+      exit 1
+    fi
+    sed "s/$pattern/est_write_t meet_entry;\n  always_comb meet_entry = wgt_line[EST_WEIGHT_DELAY - EST_ACC_DELAY - 1];\n  assign acc_write_meets_weight = meet_entry.valid;/" \
+      "$source" > "$work/sched.sv"
+    source="$work/sched.sv"
+  fi
   rtl+=("$source")
 done
 if [ ${#rtl[@]} -eq 0 ]; then
