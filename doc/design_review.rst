@@ -491,7 +491,8 @@ Specification now carries that figure as the planned size.
      - Figures of the Specification (cells, flops, chains, grant-loop
        slack) describe the design before the change.
      - minor
-     - Re-measured on the new layout.
-     - the layout run of the change
-     - see the run record
+     - Re-measured on the new layout (cells, flops, chains and the grant
+       loop in Specification).
+     - the release 1.2 build
+     - done
 

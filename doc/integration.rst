@@ -8,9 +8,11 @@ which faces the receive spine. Clock, reset and scan pins are on the
 south edge, and the supply is on M9 straps. Signals are routed on M2 to
 M7 inside the block, and M8 and M9 carry its power grid.
 
-Unless a figure names another run, it comes from the release 1.1 build
-(run record "Power and area recovery", section Release build), which
-built both revisions and ended with SIGNOFF PASS for both. Its routed
+Unless a figure names another run, it comes from the release 1.2 build
+(run record "Line rate with training and references close together",
+section Layout), which built both revisions. Sign-off passes neither of
+them yet: both miss the data slew limit on one net, and the ECO revision
+misses hold by 7.0 ps on one scan link (README, Closed and open). Its routed
 base database after the timing ECO is ``build/albite_fde/eco/final.odb``,
 and the base's views on this page are written from it; the ECO
 revision's are written from ``build/albite_fde_eco/layout/final.odb``.
@@ -156,8 +158,8 @@ held at 0 by case analysis, so their delays do not matter there. The
 constraints find the flop whose clock arrives
 nearest that mean and name its clock pin as the delay's reference pin.
 In the hand-off SDC that is
-``u_fwd.c_in[53]$_DFF_P_/CLK`` in the base revision and
-``est0.wdata[21]$_DFF_P_/CLK`` in the ECO revision, for both modes. The chip should
+``u_fwd.u_butterfly.g_multiply[1].u_cmul.re_carry[34]$_DFF_P_/CLK`` in the base revision and
+``est0.rdata[5]$_DFF_P_/CLK`` in the ECO revision, for both modes. The chip should
 therefore balance its tree so that the block's flops and the front end's
 and demapper's flops see the same edge. The front end then has 380 ps
 from that edge to valid data at the west pins, and the demapper gets
@@ -170,35 +172,36 @@ from that edge to valid data at the west pins, and the demapper gets
    * - Clock at the boundary (``func``, extracted, 5% derates)
      - SS
      - FF
-   * - mean arrival at the 13,948 flops after the ``clk`` pin
-     - 409.1 ps (ECO 409.3 ps)
-     - 242.0 ps (ECO 242.1 ps)
+   * - mean arrival at the 15,318 flops (ECO 15,322) after the ``clk`` pin
+     - 425.3 ps (ECO 425.6 ps)
+     - 250.3 ps (ECO 250.6 ps)
    * - arrival at the reference pin, midway between early and late
-     - 409.1 ps (ECO 409.3 ps)
-     - 242.8 ps (ECO 241.6 ps)
+     - 425.3 ps (ECO 425.6 ps)
+     - 250.3 ps (ECO 248.0 ps)
    * - Liberty ``min_clock_tree_path``, rise / fall
-     - 366.1 / 385.5 ps (ECO 366.3 / 385.7 ps)
-     - 213.5 / 216.6 ps (ECO 213.6 / 216.8 ps)
+     - 389.3 / 404.5 ps (ECO 389.9 / 404.7 ps)
+     - 223.1 / 225.7 ps (ECO 223.2 / 225.8 ps)
    * - Liberty ``max_clock_tree_path``, rise / fall
-     - 450.0 / 482.9 ps (ECO 450.2 / 483.1 ps)
-     - 271.7 / 285.0 ps (ECO 271.9 / 285.2 ps)
+     - 462.1 / 499.2 ps (ECO 462.3 / 499.4 ps)
+     - 276.3 / 288.4 ps (ECO 276.4 / 288.6 ps)
    * - Liberty ``clk`` to ``m_axis_tdata[0]``, rise at 1.44 fF
-     - 602.8 ps (ECO 603.0 ps)
-     - 342.9 ps (ECO 343.0 ps)
+     - 590.1 ps (ECO 590.3 ps)
+     - 347.4 ps (ECO 347.5 ps)
 
 flow/report/boundary.tcl measured the first two rows in OpenSTA on the
 hand-off netlist, SPEF and SDC of each revision and corner, and read the
 Liberty rows from the hand-off Liberty files. The reference pin was
-chosen with the slow corner loaded, and at FF it lies 0.8 ps from that
-corner's mean in the base. Sign-off's port skew, the spread of the
+chosen with the slow corner loaded, and at FF it lies within 0.1 ps of
+that corner's mean in the base. Sign-off's port skew, the spread of the
 clock at the flops on port paths, is 36.5 ps at SS in the base, against
 the specification's window of 5% of the period (47.2 ps).
 
-The clock arrives 41.5 ps later at the flops than in the frozen outline
-pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 90.0 ps
-longer (512.8 ps). Release 1.1's tree was built anew, with a clock gate
-in front of each SRAM macro; which part of the tree adds the delay was
-not analysed. The chip's tree must allow for the later arrival.
+The clock arrives 57.7 ps later at the flops than in the frozen outline
+pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 77.3 ps
+longer (512.8 ps). Release 1.1's tree added a clock gate in front of
+each SRAM macro, and release 1.2's netlist has 1,370 more flops; which
+part of the tree adds the delay was not analysed. The chip's tree must
+allow for the later arrival.
 
 Reset
 -----
@@ -220,11 +223,11 @@ and a training sequence before ``m_axis_tuser[0]`` is set again.
 Scan
 ----
 
-Every flop (13,948 of them) is a scan flop on one of 16 chains, and the
+Every flop (15,318 of them) is a scan flop on one of 16 chains, and the
 SRAMs are not scanned. The chains are stitched by location after
 placement, so the RTL ties ``scan_out`` low and the chains exist only in
 the layout netlist. The lengths below come from the chain file of the
-release 1.1 build (``build/albite_fde/cts/chains.txt``), and the scan
+release 1.2 build (``build/albite_fde/cts/chains.txt``), and the scan
 shift simulation passed on all 16 chains of its final netlist and on the
 ECO revision's, with its own chain file.
 
@@ -239,78 +242,77 @@ ECO revision's, with its own chain file.
    * - 0
      - 4.128 µm
      - 8.880 µm
-     - 872
+     - 958
    * - 1
      - 13.632 µm
      - 18.336 µm
-     - 872
+     - 958
    * - 2
      - 23.088 µm
      - 27.840 µm
-     - 872
+     - 958
    * - 3
      - 32.544 µm
      - 37.296 µm
-     - 872
+     - 958
    * - 4
      - 42.048 µm
      - 46.752 µm
-     - 872
+     - 958
    * - 5
      - 51.504 µm
      - 56.256 µm
-     - 872
+     - 958
    * - 6
      - 60.960 µm
      - 65.712 µm
-     - 872
+     - 957
    * - 7
      - 70.464 µm
      - 75.168 µm
-     - 872
+     - 957
    * - 8
      - 85.200 µm
      - 87.264 µm
-     - 872
+     - 957
    * - 9
      - 89.328 µm
      - 91.392 µm
-     - 872
+     - 957
    * - 10
      - 93.504 µm
      - 95.568 µm
-     - 872
+     - 957
    * - 11
      - 97.632 µm
      - 99.744 µm
-     - 872
+     - 957
    * - 12
      - 101.808 µm
      - 103.872 µm
-     - 871
+     - 957
    * - 13
      - 105.984 µm
      - 108.048 µm
-     - 871
+     - 957
    * - 14
      - 110.112 µm
      - 112.176 µm
-     - 871
+     - 957
    * - 15
      - 114.288 µm
      - 116.352 µm
-     - 871
+     - 957
 
 The kit's scan flop (SDFH) has only an inverted output, so a chain
 inverts at every flop. A bit shifted into a chain of L flops appears at
 its ``scan_out`` after L edges, unchanged when L is even (chains 0 to
-11) and inverted when L is odd (chains 12 to 15). Pattern generation
+5) and inverted when L is odd (chains 6 to 15). Pattern generation
 must take that parity into account for every position. In the ECO
-revision every chain has 872 flops, so none inverts end to end. The
-first stage of the reset register (``cap0.rst_sync_n``, the name that
-synthesis kept for it) is the first flop of chain 8, right after
-``scan_in[8]``, in both revisions, so a capture cycle also tests
-``rst_n``.
+revision chains 8 to 11 have one flop more (958), so chains 6, 7 and
+12 to 15 invert end to end. The first stage of the reset register
+(``cap0.rst_sync_n``, the name that synthesis kept for it) is flop 87
+of chain 7 in both revisions, so a capture cycle also tests ``rst_n``.
 
 Power
 -----
@@ -356,8 +358,8 @@ The fakeram7 macros have a typical timing view only. The constraints
 derate them by 10%, early and late (``set_timing_derate -early 0.90``
 and ``-late 1.10`` on ``*/fakeram7_*`` in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``), twice the 5% that every other cell gets.
-The block's internal slack (base +25.1 ps setup at SS and +3.2 ps hold
-at FF, ECO revision +18.4 and +3.2 ps), the power and the IR drop rest on that model or on the fixed SRAM power
+The block's internal slack (base +37.6 ps setup at SS and +3.1 ps hold
+at FF, ECO revision +37.6 and -7.0 ps), the power and the IR drop rest on that model or on the fixed SRAM power
 figures, so they are estimates. No port path passes through an SRAM,
 because every stream bit is registered at the edge. The boundary arcs
 of the Liberty views therefore do not depend on the SRAM model, except
@@ -398,8 +400,8 @@ from the routed database after the timing ECO, and the ECO revision's into
 Each Liberty view is written in a session that has only its own corner
 loaded. With both corners loaded, the fast view would take the slow
 clock-to-output, which hides hold misses at the chip. In the views of
-the release 1.1 build, ``clk`` to ``m_axis_tdata[0]`` reads 602.8 ps in
-the base's slow view and 342.9 ps in its fast one.
+the release 1.2 build, ``clk`` to ``m_axis_tdata[0]`` reads 590.1 ps in
+the base's slow view and 347.4 ps in its fast one.
 
 The Liberty views are written from the functional constraints with
 ``set_driving_cell`` removed. ``write_timing_model`` counts the driving
@@ -422,7 +424,7 @@ scan ports had a timed path at both max and min, and ``check_setup``
 listed only the clock pin of the other mode (``scan_clk`` in ``func``,
 ``clk`` in ``shift``) without an input delay. ``make check-views`` repeats
 this on both revisions' views; the table gives its worst slacks, which
-equal those of sign-off (base +25.1 ps and +3.2 ps).
+equal those of sign-off (base +37.6 ps and +3.1 ps, ECO hold -7.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +434,25 @@ equal those of sign-off (base +25.1 ps and +3.2 ps).
      - SS
      - FF
    * - base ``func``, setup / hold
-     - +25.06 / +15.41 ps
-     - +316.06 / +3.16 ps
+     - +37.55 / +18.90 ps
+     - +334.38 / +3.08 ps
    * - base ``shift``, setup / hold
-     - +5,265.73 / +14.85 ps
-     - +5,484.62 / +3.16 ps
+     - +2,439.02 / +18.90 ps
+     - +3,863.61 / +3.08 ps
    * - ECO ``func``, setup / hold
-     - +18.36 / +16.22 ps
-     - +314.22 / +3.16 ps
+     - +37.55 / +8.76 ps
+     - +331.95 / -6.96 ps
    * - ECO ``shift``, setup / hold
-     - +5,266.44 / +15.66 ps
-     - +5,486.41 / +3.16 ps
+     - +2,438.78 / +8.76 ps
+     - +3,866.07 / -6.96 ps
+
+Setup in ``shift`` is 2.8 ns smaller than in release 1.1, because placement repair now buffers
+``scan_en`` as a chain of more than 20 buffers across the die (its setup paths at the core period
+are left out of repair); the 10-ns shift clock still leaves 2.4 ns after its 4-ns input delay.
 
 The netlists keep the fill, decap and tap cells. They have no Liberty, so
 a timer reads them as black boxes (22 cell types), which changes no
-path. The ``area`` of the base's Liberty views is 20,475.7 µm², not the
+path. The ``area`` of the base's Liberty views is 21,345.4 µm², not the
 footprint (38,583 µm²), which must be taken from the LEF.
 
 Revisions
@@ -474,26 +480,27 @@ Two revisions are handed over, built by the same ``make`` from one checkout.
      - ``build/albite_fde/cts/chains.txt``
      - ``build/albite_fde_eco/layout/chains.txt``
    * - scan chains
-     - 12 of 872 flops, 4 of 871
-     - 16 of 872 flops
+     - 6 of 958 flops, 10 of 957
+     - 10 of 958 flops, 6 of 957
    * - behaviour at the ports
      - Interface
      - Interface, with the rule and the input rule of its Change order section
 
 The ECO revision is the base database with 25 cells added and one output pin moved: the change
 order's 21 (four of them the wait-count flops, on the existing clock leaves
-``clknet_leaf_89_cap0.clk_regs`` and ``clknet_leaf_90_cap0.clk_regs`` of the capture heads), one
-hold buffer on the link after each new scan flop, and the output of ``_166835_``, the driver of
+``clknet_leaf_93_cap0.clk_regs`` and ``clknet_leaf_96_cap0.clk_regs`` of the capture heads), one
+hold buffer on the link after each new scan flop, and the output of ``_177031_``, the driver of
 the pass-0 grant, moved to the grant gate's input. Pins, outline, macros, clock tree and power grid
 are those of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them
 to it.
 The views of both revisions carry the same file names (the top module is ``albite_fde`` in
 both), so the chip takes one set or the other, never both.
 
-Two things differ for the chip's test. Each of chains 12 to 15 has one more flop, so every
-chain of the ECO revision has an even length and none inverts end to end; patterns made for the
-base revision shift one position short on those four chains. And the ECO revision asks the front
-end for the input rule in Interface, Change order, which awaits the front end's approval.
+Two things differ for the chip's test. Each of chains 8 to 11 has one more flop (958), so in the
+ECO revision those four chains no longer invert end to end, and patterns made for the base
+revision shift one position short on them. And the ECO revision asks the front end for the input
+rule in Interface, Change order, which awaits the front end's approval. At the ports the two
+revisions behave alike, because the change order's rule never acts (Interface, Change order).
 
 Open
 ----
@@ -506,7 +513,7 @@ Open
   obstruction covers the signal pins at the edges and the M9 supply
   straps. A parent route to the pins through this abstract has not been
   tried.
-- The clock reaches the flops 41.5 ps later than in the frozen outline
-  pass (Port timing budgets); which part of release 1.1's tree adds the
-  delay was not analysed.
+- The clock reaches the flops 57.7 ps later than in the frozen outline
+  pass (Port timing budgets); which part of the tree adds the delay was
+  not analysed.
 - The ECO revision's input rule awaits the front end's approval.

@@ -82,7 +82,9 @@ Each cell count comes from mapping that module alone to the ASAP7 cells.
 ``capture`` and ``sched`` are counted in generic cells before mapping.
 The counts add up to about 85,900. They leave out the SRAM wrappers and
 the top level, so they fall short of the whole design, for which the
-first synthesis gave 108,094 cells, 13,893 of them flops, and 13 macros.
+first synthesis gave 108,094 cells, 13,893 of them flops, and 13 macros
+(release 1.2, with the estimator's lanes: 107,028 cells and 15,318
+flops).
 The plan had estimated 53,500 cells and undercounted the multipliers in
 particular. The design has 28 multipliers of about 16 by 16 bits, and
 each maps to about 1,000 cells. We corrected the planned size to the
@@ -500,17 +502,17 @@ egress output registers stand at the west edge.
 
 ``sched`` is not fenced, and placement puts it north-west of
 ``ref_ram`` rather than beside the strip. In the routed database its
-1,269 registers have their median at (53.8, 157.3) µm, and half of them
-lie within x 40.5 to 69.0 µm and y 128.9 to 178.6 µm. Its grant nets
-then run 53 to 179 µm to the macros' pin faces, 1,485 µm in all, where a
+1,383 registers have their median at (50.9, 167.0) µm, and half of them
+lie within x 25.5 to 63.3 µm and y 135.4 to 181.3 µm (release 1.2 build).
+Its grant nets then run to the macros' pin faces, 1,572 µm in all, where a
 place beside the strip at mid height would give about 800 µm. We keep
 the placer's choice because the grant nets are not the tight part of
 the loop. They end on the wrapper registers with a full cycle and keep
-125 ps at SS, while the loop's tightest paths run from the engines' and
-capture's state into ``sched``'s own registers and keep 121 ps. Both are
+134.4 ps at SS, while the loop's tightest paths run from the engines' and
+capture's state into ``sched``'s own registers and keep 109.5 ps. Both are
 above the 80 ps that the change order needs, as is the capture unit's
-queue, which takes the write grant and keeps 85 ps (grant loop report on
-the routed database).
+queue, which takes the write grant and keeps 123.9 ps (grant loop report
+on the routed database of the release 1.2 build).
 
 Pins
 ~~~~
@@ -661,9 +663,9 @@ pin. The clock gates pass the clock while ``scan_en`` is high, so every
 flop shifts. Reset is synchronous, so shift needs no reset bypass. The
 SRAMs are not scanned. Scan shift leaves random data in them, so leaving
 the ``shift`` mode needs a reset and a full configuration before the
-weights are valid again. The floorplan stage swaps all 13,948 flops to
+weights are valid again. The floorplan stage swaps all 15,318 flops to
 scan flops, and the scan stage stitches them after placement into 16
-chains, twelve of 872 and four of 871. The die is cut into 16 strips of
+chains, six of 958 and ten of 957. The die is cut into 16 strips of
 equal flop count, west to east, and each strip is ordered one clock
 domain after another, up its west half and down its east half. When a
 clock gate's branch came out about 100 ps after the ungated tree, a

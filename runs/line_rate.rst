@@ -146,3 +146,95 @@ spaced block or reference.
 With beats interleaved over the capture banks, forward pass 0 never
 reads one bank three cycles running, so the ECO revision's wait rule
 never acts and both revisions give the same outputs (review row L3).
+
+Layout
+------
+
+The base was laid out anew from synthesis at eight threads in a clean checkout, and the ECO
+revision rebuilt on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 107,028 cells, 15,318 flops
+   * - placement
+     - 21,142 µm² design area (57%), +49.4 ps (estimate)
+   * - clock tree and hold repair
+     - +20.5 ps, hold +4.0 ps, 3,109 hold cells
+   * - global route
+     - no overflow, +6.2 ps, hold +3.8 ps, 21,670 µm² (59%)
+   * - detailed route, 1 h 08 min
+     - 0 violations, +37.6 ps, hold -2.3 ps
+   * - timing ECO
+     - 16 flavor swaps, +37.6 ps, hold +3.1 ps
+
+Four steps of the flow stopped on the new netlist, each on an assumption that the old one had
+happened to meet:
+
+- With ``scan_en``'s setup paths out of placement repair, ``repair_design`` buffers that net as a
+  chain of more than 20 buffers, and the scan stitch's walk back to the port (16 cells) stopped
+  short: "3110 scan flops are off the muxed clock or behind a gate without scan_en". The walk
+  now goes 64 cells deep.
+- Synthesis merges three pairs of equal registers differently in the base and the ECO
+  netlists, so eco/register_cones.py left six registers unpaired and 140 false mismatches. It
+  now tries every order of up to six.
+- The ECO synthesis maps one inverter to an RVT cell, which the LVT-only proof could not read.
+  The proof reads both flavours.
+- The new base has 15,318 flops, so ten chains are one flop short, and the ECO script expected
+  exactly four. Any four short chains now take the new flops.
+
+The design file gained three testbench runs with the new cases, and synthesis listed it among
+its stage inputs, so its stamp no longer matched and the stage started again (stopped before it
+wrote a netlist). Synthesis reads its file list from RTL_FILES, which the digest holds, so the
+design file was dropped from its inputs. No input of synthesis changed between the run and that
+commit (``git diff 8b9549a f63eeb1`` is empty for rtl/, the synthesis scripts, the block
+settings and the constraints), and both synthesis stamps were written again by hand, with the
+digest of the new input list, to keep the netlists and everything built on them.
+
+The ECO revision's layout took 1 h 10 min: 21 cells and 4 scan hold buffers, one output moved,
+38 nets unrouted for the round. Routing stopped once more on an untouched pin ("session 1
+stopped after 1906 s: u_eq.equalized[3][18]$_SDFFE_PP0P_/D has no access point") and finished
+in session 2 after 1,929 s with no violation.
+
+Sign-off
+--------
+
+``signoff run`` on both configurations (runs/signoff/release_1_2.txt) passes every check but
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO revision
+   * - electrical, slew
+     - 53 pins over 320 ps at SS (368.8 ps), 67 at TT, 83 at FF
+     - the same
+   * - slack, hold at FF
+     - +3.1 ps
+     - -7.0 ps on one endpoint
+   * - drc
+     - see the excerpts
+     - stopped: the GDS was streamed again by ``make eco-check`` while the check read it
+
+Every pin over the slew limit is a load of one net: ``inv_m_pair`` (the inverse engine's
+pass-pair select) drives a BUFx5 and a BUFx10 SLVT, and the BUFx10 drives 92 mux pins spread
+over the inverse datapath. Global route estimated the wires and found no violation; the routed
+wires are longer, and the timing ECO, which only swaps flavours, cannot help a driver that is
+already SLVT. The fix is to split the net and route its pieces again in an incremental round.
+
+The ECO revision's hold miss is the scan link from ``u_fwd.held_a[0][23]`` into the new flop
+``u_sched.capture_wait[0][0]``: the splice rule found the launch flop clocked 1.3 ps after the
+new flop's leaf at SS, but at FF it is clocked 39 ps before it. The ECO script now puts two
+buffers ahead of each new flop's SI. That layout ran through its placement (12 scan hold
+buffers, 16 chains of 957 or 958 flops, legal) but was not routed or signed off in this build.
+
+The project's own checks: the scan shift simulation passes on both netlists, the four-state
+check and the grant traces pass on both RTLs, and the layout checks pass but ``sched_density``
+(61.9% in a 30-µm window against 60%, both layouts). The grant loop keeps 109.5, 134.4 and
+123.9 ps in the base (at ``sched``, the wrapper registers and the capture unit's registers), and
+the ECO revision 79.4, 134.5 and 98.6 ps.

@@ -256,3 +256,21 @@ Runs
      - 0
      - 107,028 cells at synthesis, 21,670 um2 design area at global route (59%), 3,109 hold cells
      - Line rate with training and references close together
+   * - line-rate change, ECO revision on the new base (``0a23eed`` script)
+     - ECO layout, two routing sessions
+     - +37.6 ps (SS, sign-off)
+     - 0
+     - -7.0 ps (FF, one scan link)
+     - 0
+     - 0
+     - 25 cells added, 38 nets rerouted
+     - Line rate with training and references close together
+   * - release 1.2 build, sign-off of both revisions (``7ec7901``)
+     - sign-off (FAIL on both)
+     - base +37.6 ps, ECO +37.6 ps (SS)
+     - 0
+     - base +3.1 ps, ECO -7.0 ps (FF)
+     - 0
+     - 0
+     - 53 pins over the data slew limit on one net in both
+     - Line rate with training and references close together
