@@ -332,22 +332,20 @@ grid must join every strap.
      - Static drop (limit 2%)
      - Fed over
    * - VDD
-     - 88.7 mW (ECO 89.1 mW), about 127 mA at 0.7 V
-     - 1.37%, 9.6 mV (ECO 1.36%, 9.6 mV)
+     - 90.0 mW (ECO 90.5 mW), about 129 mA at 0.7 V
+     - 1.37%, 9.6 mV (ECO 1.37%, 9.6 mV)
      - its 8 M9 straps
    * - VSS
      - the same current returns
      - 1.19%, 8.3 mV (ECO 1.18%, 8.3 mV)
      - its 8 M9 straps
 
-Power is that of the sign-off runs of the release 1.1 build, at the
+Power is that of the sign-off runs of the release 1.2 build, at the
 typical corner (TT, 0.7 V, 25 °C) with the activity of the testbench's
 ``workload`` run on the final netlist at 943 ps. It includes the
 specification's analysis figures for the SRAMs, 2.5 mW for each of the
 twelve 128x64 macros and 1 mW for the 256x32 macro (31 mW in all), and
-the macros' own Liberty power on top (19.3 mW in the base). Both drops
-lie at ``fe1.u_macro``. The
-drop was computed with ideal supplies on all eight straps of each rail,
+the macros' own Liberty power on top. The drop was computed with ideal supplies on all eight straps of each rail,
 so whatever the chip's grid drops on the way to the straps comes on top
 of these figures and must fit in the chip's own share of the drop.
 

@@ -219,7 +219,8 @@ these:
      - -7.0 ps on one endpoint
    * - drc
      - see the excerpts
-     - stopped: the GDS was streamed again by ``make eco-check`` while the check read it
+     - stopped: the GDS was streamed again by ``make eco-check`` while the check read it;
+       ``signoff run --only drc`` alone then passed
 
 Every pin over the slew limit is a load of one net: ``inv_m_pair`` (the inverse engine's
 pass-pair select) drives a BUFx5 and a BUFx10 SLVT, and the BUFx10 drives 92 mux pins spread
