@@ -633,7 +633,7 @@ Inputs in the data cycle of an estimator step: ``acc_valid``,
 ``wgt_valid``, ``wgt_first_step``, ``wgt_mask`` (4, bins f, f+128, f+1,
 f+129), ``noise_v`` (24), ``copy_valid`` and ``est_word0``/``est_word1``.
 ``fetch_valid`` marks the data cycle of a fetch, whose
-``fe_word0``/``fe_word1`` wait in a four-entry queue for their
+``fe_word0``/``fe_word1`` wait in an eight-entry queue for their
 accumulate or copy step. ``ref_data`` (32) carries bins f, f+128, f+1,
 f+129 in the four data cycles from the step's data cycle on.
 ``est_write_weight`` selects the weight lane's words in a write cycle.

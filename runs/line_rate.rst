@@ -115,11 +115,12 @@ items above came from that finding.
 The model and the RTL changed together and agree grant for grant
 (tests/grants, and the same comparison on the streams): on every base
 and ECO case, on the six streams above, on the three streams of the
-table and on 120 random streams of training blocks, references and data
-at line rate (both revisions, N from 1 to 8). None of them loses a
-block. The model alone lost nothing in 900 further random streams, nor
-with pairs sent from one cycle after any training sequence, evenly
-spaced block or reference.
+table and on 100 random streams of training blocks, references and data
+at line rate (each in both revisions, N from 1 to 8). None of them loses
+a block. The model alone lost nothing in 300 further random streams in
+both revisions. Pairs sent right after an evenly spaced block lose a
+block at 1 to 3 cycles in some streams and nothing from 4 cycles on
+(Interface, Bursts in the ECO revision).
 
 .. list-table::
    :header-rows: 1
