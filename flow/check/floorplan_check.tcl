@@ -28,10 +28,30 @@ read_db $database
 puts "info $stage database $database"
 set block [ord::get_db_block]
 set failures 0
+set pending_misses 0
+
+# A miss listed in signoff/pending under its own key (a key without a colon) is printed as a
+# failure but lets the check pass, as sign-off does with its pending rows.
+set pending_keys {}
+if {[file readable signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        set key [lindex [regexp -all -inline {\S+} $line] 0]
+        if {$key ne "" && [string first ":" $key] < 0} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
 
 proc result {ok name detail} {
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} {
+    if {$ok} {
+        puts [format "%-4s %-22s %s" PASS $name $detail]
+    } elseif {$name in $::pending_keys} {
+        puts [format "%-4s %-22s %s (pending)" FAIL $name $detail]
+        incr ::pending_misses
+    } else {
+        puts [format "%-4s %-22s %s" FAIL $name $detail]
         incr ::failures
     }
 }
@@ -565,4 +585,8 @@ if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
 }
-puts "floorplan check: passed"
+if {$pending_misses} {
+    puts "floorplan check: passed but $pending_misses pending in signoff/pending"
+} else {
+    puts "floorplan check: passed"
+}
