@@ -24,6 +24,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 # Each stage reruns only when the content of its inputs (and the variables it exports) changes.
 # The stamp holds a sha256 of both and is written after the stage succeeds. Synthesis takes its
 # file list from RTL_FILES, so the design file, which also lists the testbench runs, is no input.
+# The commands run in a subshell, so that a failure of any command of a list fails the pipe into
+# the log and the stage, and no stamp is written.
 define stage
 	@mkdir -p $(BUILD_DIR)/$(1); \
 	digest=$$( (sha256sum $(2); env | grep -E '^(DESIGN_NAME|RTL_FILES|SLOW_LIBS|FAST_LIBS|DONT_USE|SYNTH_DONT_USE|TAP_CELL|SITE|.*_LAYER|SCHED_INSTANCE)=' | sort) | sha256sum | cut -d' ' -f1); \
@@ -33,7 +35,7 @@ define stage
 	else \
 	  rm -f $$stamp; \
 	  echo "$(1): running"; \
-	  $(3) 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log; \
+	  ( $(3) ) 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log; \
 	  echo $$digest > $$stamp; \
 	fi
 endef
@@ -67,7 +69,8 @@ route: grt
 	$(call stage,route,$(BUILD_DIR)/grt/grt.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/corners.tcl $(LIB)/route.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/route.tcl)
 
 eco: route
-	$(call stage,eco,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/eco_apply.tcl flow/$(DESIGN)/eco.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/eco.tcl && $(OPENROAD) $(LIB)/eco_apply.tcl)
+	$(call stage,eco,$(BUILD_DIR)/route/final.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/eco_apply.tcl $(LIB)/eco_round.tcl $(LIB)/eco_route.tcl $(LIB)/eco_route.sh $(LIB)/eco_report.tcl flow/$(DESIGN)/eco.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/eco.tcl && $(OPENROAD) $(LIB)/eco_apply.tcl \
+		&& { [ ! -f $(BUILD_DIR)/eco/edited.odb ] || bash $(LIB)/eco_route.sh $(BUILD_DIR)/eco; } && $(OPENROAD) $(LIB)/eco_report.tcl)
 
 congestion: grt
 	$(OPENROAD) $(LIB)/congestion_run.tcl

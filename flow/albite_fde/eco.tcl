@@ -18,3 +18,9 @@ set ::eco_setup_guard 20
 # 12 ps of hold, and slew drivers are chosen against 290 ps.
 set ::eco_port_hold_margin 12
 set ::eco_slew_limit 290
+
+# In the release 1.2 build, sign-off read up to 369 ps at SS on the far loads of one 90-pin net
+# behind an SLVT BUFx10: a net whose slews stay over the limit above after its driver is SLVT is
+# split into groups of at most 24 loads, each behind a BUFx6f SLVT at its centre.
+set ::eco_split_loads 24
+set ::eco_split_cell BUFx6f_ASAP7_75t_SL

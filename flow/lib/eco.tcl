@@ -238,16 +238,71 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
+# splits
+# A net whose driver is already SLVT and whose loads still see too slow an edge is slow in its
+# wires, not in its driver: the release 1.2 build had one 90-pin select net spread over 30 um of
+# the lower metals, 83 ps at its BUFx10 and up to 369 ps at the far loads. Its loads are cut into
+# groups of at most eco_split_loads along the longer side of their box, and each group gets a
+# buffer at its centre. flow/lib/eco_apply.tcl inserts them and routes the changed nets again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set split_nets [dict create]
+foreach line [split $violators \n] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [flavor_of [$driver getInst]] ne "SL"} {
+        continue
+    }
+    dict set split_nets [$net getName] $net
+}
+set file [open $reports/splits.rpt w]
+puts $file "# net buffer x_um y_um load_pins..., one line a buffer"
+set split_count 0
+foreach name [lsort [dict keys $split_nets]] {
+    set net [dict get $split_nets $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $::eco_split_loads - 1) / $::eco_split_loads}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+        puts $file "$name eco_split_$split_count [format %.3f [um $x]] [format %.3f [um $y]] [join [lmap load $group {lindex $load 0}]]"
+        incr split_count
+    }
+    utl::info FLW 66 "net $name: [llength $loads] loads split under $groups buffers"
+}
+close $file
+utl::info FLW 67 "[dict size $split_nets] nets with slow edges behind SLVT drivers, $split_count split buffers"
+
 # reports
 set file [open $reports/swaps.rpt w]
 puts $file "# instance from to"
 puts $file [join $::eco_swaps \n]
 close $file
 utl::info FLW 52 "[llength $::eco_swaps] cells swapped in all"
-report_worst_slack -max -digits 1 > $reports/timing.rpt
-report_tns -max -digits 1 >> $reports/timing.rpt
-report_worst_slack -min -digits 1 >> $reports/timing.rpt
-report_tns -min -digits 1 >> $reports/timing.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/worst_hold.rpt
+# Reports of the swapped database before any split; flow/lib/eco_report.tcl writes those of the final one.
+report_worst_slack -max -digits 1 > $reports/swapped_timing.rpt
+report_tns -max -digits 1 >> $reports/swapped_timing.rpt
+report_worst_slack -min -digits 1 >> $reports/swapped_timing.rpt
+report_tns -min -digits 1 >> $reports/swapped_timing.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/swapped_electrical.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/swapped_worst_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/swapped_worst_hold.rpt
