@@ -587,7 +587,7 @@ set routed [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 # round, stopped once after about 28 minutes on this pin (DRT-1231) and routed clean in a second
 # session with its net unrouted as well. That net loses its wires here too, so that the first
 # session routes it. A pin that is gone is only reported.
-set access_pins {u_eq.equalized\[3\]\[18\]$_SDFFE_PP0P_/D}
+set access_pins [list {u_eq.equalized\[3\]\[18\]$_SDFFE_PP0P_/D}]
 set access_nets {}
 foreach pin_name $access_pins {
     set slash [string last / $pin_name]
