@@ -200,6 +200,26 @@ The ECO revision's layout took 1 h 10 min: 21 cells and 4 scan hold buffers, one
 stopped after 1906 s: u_eq.equalized[3][18]$_SDFFE_PP0P_/D has no access point") and finished
 in session 2 after 1,929 s with no violation.
 
+Slew split
+----------
+
+The base's slew miss was read again on the extracted routed database at SS: the BUFx10 SLVT
+(``place13323``) drives 90 pins, 67.4 to 83.5 fF of which 20.8 fF is wire, with an 83-ps edge at
+its output. Its loads lie in a box 8 um wide and 30 um tall below the driver, and the far ones
+see up to 369 ps and 121 ps of wire delay: the edge is lost in the lower metals' resistance, not
+in the driver. The placement estimates had spread that wire over the layers' average resistance.
+
+The timing ECO stage (commit ``b1ad7d6``) now takes every net whose loads still see too slow an
+edge after its driver is SLVT, cuts its loads into groups of at most 24 along the longer side of
+their box, and puts a BUFx6f SLVT at each group's centre. Only the new cells are legalized, the
+changed nets lose their wires and are routed again in the incremental round of the ECO
+revision's flow, and the final database is extracted again. At the stage's own 290-ps limit it
+found two nets: ``net13323`` (90 loads, four buffers) and ``net9736`` (89 loads, four buffers,
+under 320 ps at sign-off but over 290). Routing stopped once, after 1,703 s, on the pin that
+stopped the ECO revision's round too (``u_eq.equalized[3][18]``'s D, DRT-1231), and finished in
+session 2 after 1,810 s with no violation. The final database has no pin over 290 ps, setup
++37.6 ps at SS and hold +3.0 ps at FF (flow extraction; excerpts in runs/route/timing_eco_split.txt).
+
 Sign-off
 --------
 

@@ -274,3 +274,12 @@ Runs
      - 0
      - 53 pins over the data slew limit on one net in both
      - Line rate with training and references close together
+   * - line-rate change, base timing ECO with the slew split (``b1ad7d6``)
+     - timing ECO: swaps, 8 split buffers, incremental route in two sessions
+     - +37.6 ps (SS, flow extraction)
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 0 pins over 290 ps of slew (117 before), 10 nets routed again
+     - Line rate with training and references close together
