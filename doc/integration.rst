@@ -10,9 +10,8 @@ M7 inside the block, and M8 and M9 carry its power grid.
 
 Unless a figure names another run, it comes from the release 1.2 build
 (run record "Line rate with training and references close together",
-section Layout), which built both revisions. Sign-off passes neither of
-them yet: both miss the data slew limit on one net, and the ECO revision
-misses hold by 7.0 ps on one scan link (README, Closed and open). Its routed
+sections Layout and Slew split), which built both revisions, and from
+its sign-off runs, SIGNOFF PASS on both (README, Targets and results). Its routed
 base database after the timing ECO is ``build/albite_fde/eco/final.odb``,
 and the base's views on this page are written from it; the ECO
 revision's are written from ``build/albite_fde_eco/layout/final.odb``.
@@ -173,31 +172,31 @@ from that edge to valid data at the west pins, and the demapper gets
      - SS
      - FF
    * - mean arrival at the 15,318 flops (ECO 15,322) after the ``clk`` pin
-     - 425.3 ps (ECO 425.6 ps)
-     - 250.3 ps (ECO 250.6 ps)
+     - 425.6 ps (ECO 425.6 ps)
+     - 250.6 ps (ECO 250.5 ps)
    * - arrival at the reference pin, midway between early and late
-     - 425.3 ps (ECO 425.6 ps)
-     - 250.3 ps (ECO 248.0 ps)
+     - 425.6 ps (ECO 425.6 ps)
+     - 254.0 ps (ECO 250.2 ps)
    * - Liberty ``min_clock_tree_path``, rise / fall
-     - 389.3 / 404.5 ps (ECO 389.9 / 404.7 ps)
-     - 223.1 / 225.7 ps (ECO 223.2 / 225.8 ps)
+     - 389.9 / 404.7 ps (ECO 389.9 / 404.7 ps)
+     - 223.2 / 225.8 ps (ECO 223.2 / 225.8 ps)
    * - Liberty ``max_clock_tree_path``, rise / fall
-     - 462.1 / 499.2 ps (ECO 462.3 / 499.4 ps)
-     - 276.3 / 288.4 ps (ECO 276.4 / 288.6 ps)
+     - 462.3 / 499.4 ps (ECO 462.3 / 499.4 ps)
+     - 276.4 / 288.6 ps (ECO 276.5 / 288.6 ps)
    * - Liberty ``clk`` to ``m_axis_tdata[0]``, rise at 1.44 fF
-     - 590.1 ps (ECO 590.3 ps)
-     - 347.4 ps (ECO 347.5 ps)
+     - 590.3 ps (ECO 590.3 ps)
+     - 347.5 ps (ECO 347.5 ps)
 
 flow/report/boundary.tcl measured the first two rows in OpenSTA on the
 hand-off netlist, SPEF and SDC of each revision and corner, and read the
 Liberty rows from the hand-off Liberty files. The reference pin was
-chosen with the slow corner loaded, and at FF it lies within 0.1 ps of
-that corner's mean in the base. Sign-off's port skew, the spread of the
-clock at the flops on port paths, is 36.5 ps at SS in the base, against
+chosen with the slow corner loaded, and at FF it lies 3.4 ps after that
+corner's mean in the base and 0.3 ps before it in the ECO revision. Sign-off's port skew, the spread of the
+clock at the flops on port paths, is 32.0 ps at SS in the base (32.0 ps in the ECO revision), against
 the specification's window of 5% of the period (47.2 ps).
 
-The clock arrives 57.7 ps later at the flops than in the frozen outline
-pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 77.3 ps
+The clock arrives 58.0 ps later at the flops than in the frozen outline
+pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 77.5 ps
 longer (512.8 ps). Release 1.1's tree added a clock gate in front of
 each SRAM macro, and release 1.2's netlist has 1,370 more flops; which
 part of the tree adds the delay was not analysed. The chip's tree must
@@ -356,8 +355,8 @@ The fakeram7 macros have a typical timing view only. The constraints
 derate them by 10%, early and late (``set_timing_derate -early 0.90``
 and ``-late 1.10`` on ``*/fakeram7_*`` in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``), twice the 5% that every other cell gets.
-The block's internal slack (base +37.6 ps setup at SS and +3.1 ps hold
-at FF, ECO revision +37.6 and -7.0 ps), the power and the IR drop rest on that model or on the fixed SRAM power
+The block's internal slack (base +37.6 ps setup at SS and +3.0 ps hold
+at FF, ECO revision +37.5 and +3.0 ps), the power and the IR drop rest on that model or on the fixed SRAM power
 figures, so they are estimates. No port path passes through an SRAM,
 because every stream bit is registered at the edge. The boundary arcs
 of the Liberty views therefore do not depend on the SRAM model, except
@@ -398,8 +397,8 @@ from the routed database after the timing ECO, and the ECO revision's into
 Each Liberty view is written in a session that has only its own corner
 loaded. With both corners loaded, the fast view would take the slow
 clock-to-output, which hides hold misses at the chip. In the views of
-the release 1.2 build, ``clk`` to ``m_axis_tdata[0]`` reads 590.1 ps in
-the base's slow view and 347.4 ps in its fast one.
+the release 1.2 build, ``clk`` to ``m_axis_tdata[0]`` reads 590.3 ps in
+the base's slow view and 347.5 ps in its fast one.
 
 The Liberty views are written from the functional constraints with
 ``set_driving_cell`` removed. ``write_timing_model`` counts the driving
@@ -422,7 +421,7 @@ scan ports had a timed path at both max and min, and ``check_setup``
 listed only the clock pin of the other mode (``scan_clk`` in ``func``,
 ``clk`` in ``shift``) without an input delay. ``make check-views`` repeats
 this on both revisions' views; the table gives its worst slacks, which
-equal those of sign-off (base +37.6 ps and +3.1 ps, ECO hold -7.0 ps).
+equal those of sign-off (base +37.6 ps and +3.0 ps, ECO +37.5 ps and +3.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -432,17 +431,17 @@ equal those of sign-off (base +37.6 ps and +3.1 ps, ECO hold -7.0 ps).
      - SS
      - FF
    * - base ``func``, setup / hold
-     - +37.55 / +18.90 ps
-     - +334.38 / +3.08 ps
+     - +37.55 / +18.80 ps
+     - +338.32 / +3.03 ps
    * - base ``shift``, setup / hold
-     - +2,439.02 / +18.90 ps
-     - +3,863.61 / +3.08 ps
+     - +2,438.89 / +18.80 ps
+     - +3,859.70 / +3.03 ps
    * - ECO ``func``, setup / hold
-     - +37.55 / +8.76 ps
-     - +331.95 / -6.96 ps
+     - +37.55 / +18.82 ps
+     - +333.93 / +3.00 ps
    * - ECO ``shift``, setup / hold
-     - +2,438.78 / +8.76 ps
-     - +3,866.07 / -6.96 ps
+     - +2,439.81 / +18.82 ps
+     - +3,864.20 / +3.00 ps
 
 Setup in ``shift`` is 2.8 ns smaller than in release 1.1, because placement repair now buffers
 ``scan_en`` as a chain of more than 20 buffers across the die (its setup paths at the core period
@@ -484,10 +483,11 @@ Two revisions are handed over, built by the same ``make`` from one checkout.
      - Interface
      - Interface, with the rule and the input rule of its Change order section
 
-The ECO revision is the base database with 25 cells added and one output pin moved: the change
+The ECO revision is the base database with 33 cells added and one output pin moved: the change
 order's 21 (four of them the wait-count flops, on the existing clock leaves
 ``clknet_leaf_93_cap0.clk_regs`` and ``clknet_leaf_96_cap0.clk_regs`` of the capture heads), one
-hold buffer on the link after each new scan flop, and the output of ``_177031_``, the driver of
+hold buffer on the link after each new scan flop, two ahead of each new flop's scan input, and
+the output of ``_177031_``, the driver of
 the pass-0 grant, moved to the grant gate's input. Pins, outline, macros, clock tree and power grid
 are those of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them
 to it.
@@ -511,7 +511,7 @@ Open
   obstruction covers the signal pins at the edges and the M9 supply
   straps. A parent route to the pins through this abstract has not been
   tried.
-- The clock reaches the flops 57.7 ps later than in the frozen outline
+- The clock reaches the flops 58.0 ps later than in the frozen outline
   pass (Port timing budgets); which part of the tree adds the delay was
   not analysed.
 - The ECO revision's input rule awaits the front end's approval.

@@ -508,7 +508,7 @@ Its grant nets then run to the macros' pin faces, 1,572 µm in all, where a
 place beside the strip at mid height would give about 800 µm. We keep
 the placer's choice because the grant nets are not the tight part of
 the loop. They end on the wrapper registers with a full cycle and keep
-134.4 ps at SS, while the loop's tightest paths run from the engines' and
+134.5 ps at SS, while the loop's tightest paths run from the engines' and
 capture's state into ``sched``'s own registers and keep 109.5 ps. Both are
 above the 80 ps that the change order needs, as is the capture unit's
 queue, which takes the write grant and keeps 123.9 ps (grant loop report

@@ -260,3 +260,44 @@ check and the grant traces pass on both RTLs, and the layout checks pass but ``s
 (61.9% in a 30-µm window against 60%, both layouts). The grant loop keeps 109.5, 134.4 and
 123.9 ps in the base (at ``sched``, the wrapper registers and the capture unit's registers), and
 the ECO revision 79.4, 134.5 and 98.6 ps.
+
+Sign-off after the split
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``90af3c3`` kept the base stages (the timing ECO with
+its split included) and the ECO revision's layout, which the script of ``4f06e95`` had built on
+that base (33 cells: the patch's 21 and 12 scan hold buffers, 46 nets routed in one session of
+1,777 s, no violation), and ran both sign-off runs and the project's checks
+(runs/signoff/release_1_2_final.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO revision
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks, [frozen] included
+   * - setup at SS / hold at FF
+     - +37.6 / +3.0 ps
+     - +37.5 / +3.0 ps
+   * - worst data slew
+     - 281.0 ps at SS (limit 320)
+     - 281.0 ps at SS
+   * - power on the workload, cell area
+     - 90.0 mW, 16,867.5 µm²
+     - 90.5 mW, 16,871.8 µm²
+   * - IR drop VDD / VSS
+     - 1.37% / 1.19%
+     - 1.37% / 1.18%
+
+The scan link into ``u_sched.capture_wait[0][0]`` that missed hold now has its two buffers
+(``eco_scan_in_hold_11_0`` and ``_1``), and no hold path of the ECO revision is under +3.0 ps at
+FF.
+
+The project's checks pass on both layouts but ``sched_density`` (61.9%, pending): the scan shift
+simulation of both netlists, the ECO's frozen items, the four-state check and the grant traces
+of both RTLs. The grant loop keeps 109.5, 134.5 and 123.9 ps in the base and 78.3, 134.3 and
+98.8 ps in the ECO revision (at ``sched``, the wrapper registers and the capture unit's
+registers, extracted, SS).

@@ -283,3 +283,21 @@ Runs
      - 0
      - 0 pins over 290 ps of slew (117 before), 10 nets routed again
      - Line rate with training and references close together
+   * - line-rate change, ECO revision on the split base (``4f06e95`` script)
+     - ECO layout, one routing session
+     - +37.5 ps (SS, sign-off)
+     - 0
+     - +3.0 ps (FF, sign-off)
+     - 0
+     - 0
+     - 33 cells added (21 of the patch, 12 scan hold buffers), 46 nets rerouted
+     - Line rate with training and references close together
+   * - release 1.2 build after the split, sign-off of both revisions (``90af3c3``)
+     - sign-off (PASS on both)
+     - base +37.6 ps, ECO +37.5 ps (SS)
+     - 0
+     - base +3.0 ps, ECO +3.0 ps (FF)
+     - 0
+     - 0
+     - 16,867.5 / 16,871.8 um2 of cells, 90.0 / 90.5 mW
+     - Line rate with training and references close together
