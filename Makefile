@@ -54,7 +54,7 @@ pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan/floorplan.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/pdn.tcl flow/$(DESIGN)/pdn.tcl,$(OPENROAD) $(LIB)/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(BUILD_DIR)/pdn/pdn.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/place.tcl flow/$(DESIGN)/place.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/pdn/pdn.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/place.tcl flow/$(DESIGN)/place_room.tcl flow/$(DESIGN)/place.tcl $(SDC_FILES),$(OPENROAD) $(LIB)/place.tcl)
 
 scan: place
 	$(call stage,scan,$(BUILD_DIR)/place/place.odb $(BLOCK_SETUP) $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/scan_stitch.tcl,$(OPENROAD) $(LIB)/scan.tcl)

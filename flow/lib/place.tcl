@@ -50,7 +50,17 @@ set net [[[ord::get_db_block] findBTerm scan_mode] getNet]
 insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_mode_buffer
 
 # global placement
+# The block's room file may put partial placement blockages over areas that must keep room for
+# later cells. Global placement reads them; they come out again before legalization, so that
+# the detailed placer and the later stages see only the cells.
+set blockages_before [llength [[ord::get_db_block] getBlockages]]
+source $::env(BLOCK_DIR)/place_room.tcl
+set room_blockages [lrange [[ord::get_db_block] getBlockages] $blockages_before end]
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach blockage $room_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+utl::info FLW 27 "[llength $room_blockages] room blockages read by global placement and removed"
 source $::env(BLOCK_DIR)/place.tcl
 
 # Synthesis leaves one tie cell for each constant, so every load gets its own tie beside it.
