@@ -583,31 +583,7 @@ foreach inst [concat $new_cells $hold_buffers] {
 # ECO_ROUTE=0 writes the placed database alone, with the changed nets still wired.
 set nets [dict values $::changed_nets]
 set routed [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
-# Every incremental routing round on the release 1.2 base, the ECO's and the timing ECO's split
-# round, stopped once after about 28 minutes on this pin (DRT-1231) and routed clean in a second
-# session with its net unrouted as well. That net loses its wires here too, so that the first
-# session routes it. A pin that is gone is only reported.
-set access_pins [list {u_eq.equalized\[3\]\[18\]$_SDFFE_PP0P_/D}]
-set access_nets {}
-foreach pin_name $access_pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 $slash-1]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name $slash+1 end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::warn FLW 70 "$pin_name is not a connected pin of this database; nothing unrouted for it"
-        continue
-    }
-    if {![dict exists $::changed_nets [[$iterm getNet] getName]]} {
-        lappend access_nets [$iterm getNet]
-    }
-}
 if {$routed} {
-    foreach net $access_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
     eco_round_unroute $nets
     set stem edited
 } else {
@@ -650,7 +626,6 @@ foreach line $hold_lines {
     puts $report "  $line"
 }
 puts $report "chains: $chain_count of [tcl::mathfunc::min {*}$lengths] to $longest flops"
-puts $report "nets unrouted ahead for pin access: [lmap net $access_nets {$net getName}]"
 puts $report "nets changed: [llength $nets]"
 foreach net [lsort [lmap net $nets {$net getName}]] {
     puts $report "  $net"
