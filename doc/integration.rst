@@ -8,10 +8,9 @@ which faces the receive spine. Clock, reset and scan pins are on the
 south edge, and the supply is on M9 straps. Signals are routed on M2 to
 M7 inside the block, and M8 and M9 carry its power grid.
 
-Unless a figure names another run, it comes from the release 1.2 build
-(run record "Line rate with training and references close together",
-sections Layout and Slew split), which built both revisions, and from
-its sign-off runs, SIGNOFF PASS on both (README, Targets and results). Its routed
+Unless a figure names another run, it comes from the release 1.3 build
+(run record "Room around sched"), which built both revisions, and from
+its sign-off runs, which gave SIGNOFF PASS on both. Its routed
 base database after the timing ECO is ``build/albite_fde/eco/final.odb``,
 and the base's views on this page are written from it; the ECO
 revision's are written from ``build/albite_fde_eco/layout/final.odb``.
@@ -72,7 +71,7 @@ centre and chains 8 to 15 east of it, all west of the SRAM strip.
 
 The floorplan check holds the placed and routed block to this order and
 these edges (``west_pins``, ``south_pins``, ``clock_pin`` and
-``frozen_pins``), and these items pass on the release 1.1 database. The ports themselves, their
+``frozen_pins``), and these items pass on the routed base database. The ports themselves, their
 behaviour and the beat format are in Interface.
 
 Clocks and modes
@@ -107,7 +106,7 @@ input.
 Both modes use 28 ps of setup and 8 ps of hold uncertainty. The AO22 is
 not a glitch-free mux, so the chip must change ``scan_mode`` only while
 both clocks are stopped. ``scan_en`` also drives the test enable of the
-20 clock gates, so it must stay low in functional operation.
+29 clock gates, so it must stay low in functional operation.
 
 Port timing budgets
 -------------------
@@ -157,8 +156,8 @@ held at 0 by case analysis, so their delays do not matter there. The
 constraints find the flop whose clock arrives
 nearest that mean and name its clock pin as the delay's reference pin.
 In the hand-off SDC that is
-``u_fwd.u_butterfly.g_multiply[1].u_cmul.re_carry[34]$_DFF_P_/CLK`` in the base revision and
-``est0.rdata[5]$_DFF_P_/CLK`` in the ECO revision, for both modes. The chip should
+``u_est.fetch_queue[3]$_DFF_P_/CLK`` in the base revision and
+``u_inv.u_butterfly.wr_two[3][1]$_DFF_P_/CLK`` in the ECO revision, for both modes. The chip should
 therefore balance its tree so that the block's flops and the front end's
 and demapper's flops see the same edge. The front end then has 380 ps
 from that edge to valid data at the west pins, and the demapper gets
@@ -172,33 +171,33 @@ from that edge to valid data at the west pins, and the demapper gets
      - SS
      - FF
    * - mean arrival at the 15,318 flops (ECO 15,322) after the ``clk`` pin
-     - 425.6 ps (ECO 425.6 ps)
-     - 250.6 ps (ECO 250.5 ps)
+     - 431.0 ps (ECO 431.3 ps)
+     - 253.7 ps (ECO 253.9 ps)
    * - arrival at the reference pin, midway between early and late
-     - 425.6 ps (ECO 425.6 ps)
-     - 254.0 ps (ECO 250.2 ps)
+     - 431.0 ps (ECO 431.3 ps)
+     - 251.9 ps (ECO 254.5 ps)
    * - Liberty ``min_clock_tree_path``, rise / fall
-     - 389.9 / 404.7 ps (ECO 389.9 / 404.7 ps)
-     - 223.2 / 225.8 ps (ECO 223.2 / 225.8 ps)
+     - 390.8 / 404.5 ps (ECO 391.0 / 404.7 ps)
+     - 222.8 / 225.3 ps (ECO 222.9 / 225.4 ps)
    * - Liberty ``max_clock_tree_path``, rise / fall
-     - 462.3 / 499.4 ps (ECO 462.3 / 499.4 ps)
-     - 276.4 / 288.6 ps (ECO 276.5 / 288.6 ps)
+     - 466.6 / 508.3 ps (ECO 466.9 / 508.7 ps)
+     - 282.7 / 296.1 ps (ECO 282.9 / 296.3 ps)
    * - Liberty ``clk`` to ``m_axis_tdata[0]``, rise at 1.44 fF
-     - 590.3 ps (ECO 590.3 ps)
-     - 347.5 ps (ECO 347.5 ps)
+     - 577.3 ps (ECO 577.5 ps)
+     - 335.5 ps (ECO 335.6 ps)
 
 flow/report/boundary.tcl measured the first two rows in OpenSTA on the
 hand-off netlist, SPEF and SDC of each revision and corner, and read the
 Liberty rows from the hand-off Liberty files. The reference pin was
-chosen with the slow corner loaded, and at FF it lies 3.4 ps after that
-corner's mean in the base and 0.3 ps before it in the ECO revision. Sign-off's port skew, the spread of the
-clock at the flops on port paths, is 32.0 ps at SS in the base (32.0 ps in the ECO revision), against
+chosen with the slow corner loaded, and at FF it lies 1.8 ps before that
+corner's mean in the base and 0.6 ps after it in the ECO revision. Sign-off's port skew, the spread of the
+clock at the flops on port paths, is 31.1 ps at SS in both revisions, against
 the specification's window of 5% of the period (47.2 ps).
 
-The clock arrives 58.0 ps later at the flops than in the frozen outline
-pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 77.5 ps
+The clock arrives 63.4 ps later at the flops than in the frozen outline
+pass (367.6 ps at SS), and ``clk`` to ``m_axis_tdata[0]`` is 64.5 ps
 longer (512.8 ps). Release 1.1's tree added a clock gate in front of
-each SRAM macro, and release 1.2's netlist has 1,370 more flops; which
+each SRAM macro, and release 1.2's netlist has 1,370 more flops. Which
 part of the tree adds the delay was not analysed. The chip's tree must
 allow for the later arrival.
 
@@ -226,7 +225,7 @@ Every flop (15,318 of them) is a scan flop on one of 16 chains, and the
 SRAMs are not scanned. The chains are stitched by location after
 placement, so the RTL ties ``scan_out`` low and the chains exist only in
 the layout netlist. The lengths below come from the chain file of the
-release 1.2 build (``build/albite_fde/cts/chains.txt``), and the scan
+release 1.3 build (``build/albite_fde/cts/chains.txt``), and the scan
 shift simulation passed on all 16 chains of its final netlist and on the
 ECO revision's, with its own chain file.
 
@@ -308,10 +307,11 @@ inverts at every flop. A bit shifted into a chain of L flops appears at
 its ``scan_out`` after L edges, unchanged when L is even (chains 0 to
 5) and inverted when L is odd (chains 6 to 15). Pattern generation
 must take that parity into account for every position. In the ECO
-revision chains 8 to 11 have one flop more (958), so chains 6, 7 and
-12 to 15 invert end to end. The first stage of the reset register
-(``cap0.rst_sync_n``, the name that synthesis kept for it) is flop 87
-of chain 7 in both revisions, so a capture cycle also tests ``rst_n``.
+revision chains 8, 9, 10 and 12 have one flop more (958), so chains 6,
+7, 11 and 13 to 15 invert end to end. The first stage of the reset
+register (``cap0.rst_sync_n``, the name that synthesis kept for it) is
+the first flop of chain 8, right after ``scan_in[8]``, in both
+revisions, so a capture cycle also tests ``rst_n``.
 
 Power
 -----
@@ -331,7 +331,7 @@ grid must join every strap.
      - Static drop (limit 2%)
      - Fed over
    * - VDD
-     - 90.0 mW (ECO 90.5 mW), about 129 mA at 0.7 V
+     - 89.9 mW (ECO 90.5 mW), about 128 mA at 0.7 V
      - 1.37%, 9.6 mV (ECO 1.37%, 9.6 mV)
      - its 8 M9 straps
    * - VSS
@@ -339,7 +339,7 @@ grid must join every strap.
      - 1.19%, 8.3 mV (ECO 1.18%, 8.3 mV)
      - its 8 M9 straps
 
-Power is that of the sign-off runs of the release 1.2 build, at the
+Power is that of the sign-off runs of the release 1.3 build, at the
 typical corner (TT, 0.7 V, 25 °C) with the activity of the testbench's
 ``workload`` run on the final netlist at 943 ps. It includes the
 specification's analysis figures for the SRAMs, 2.5 mW for each of the
@@ -355,8 +355,8 @@ The fakeram7 macros have a typical timing view only. The constraints
 derate them by 10%, early and late (``set_timing_derate -early 0.90``
 and ``-late 1.10`` on ``*/fakeram7_*`` in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``), twice the 5% that every other cell gets.
-The block's internal slack (base +37.6 ps setup at SS and +3.0 ps hold
-at FF, ECO revision +37.5 and +3.0 ps), the power and the IR drop rest on that model or on the fixed SRAM power
+The block's internal slack (base +35.4 ps setup at SS and +3.0 ps hold
+at FF, ECO revision +35.4 and +3.0 ps), the power and the IR drop rest on that model or on the fixed SRAM power
 figures, so they are estimates. No port path passes through an SRAM,
 because every stream bit is registered at the edge. The boundary arcs
 of the Liberty views therefore do not depend on the SRAM model, except
@@ -397,16 +397,18 @@ from the routed database after the timing ECO, and the ECO revision's into
 Each Liberty view is written in a session that has only its own corner
 loaded. With both corners loaded, the fast view would take the slow
 clock-to-output, which hides hold misses at the chip. In the views of
-the release 1.2 build, ``clk`` to ``m_axis_tdata[0]`` reads 590.3 ps in
-the base's slow view and 347.5 ps in its fast one.
+the release 1.3 build, ``clk`` to ``m_axis_tdata[0]`` reads 577.3 ps in
+the base's slow view and 335.5 ps in its fast one.
 
 The Liberty views are written from the functional constraints with
 ``set_driving_cell`` removed. ``write_timing_model`` counts the driving
 cell of the clock port into every arc, which would make hold at the chip
-look better than flat timing. A slow view written from the same
-database with the BUFx2 left on ``clk`` had every clock-to-output arc
-3.8 ps later and every hold constraint 0.4 to 3.3 ps smaller. The chip's
-timing supplies its own drivers. The arcs carry no derate, so the chip
+look better than flat timing. We wrote two slow models in OpenSTA from
+the base's hand-off netlist, SPEF and ``albite_fde_slow_model.sdc``, one
+of them with the BUFx2 put back on ``clk``. With the driver, every
+clock-to-output arc came out 3.8 ps later, every hold constraint 3.8 ps
+larger and every setup constraint 3.6 ps smaller. The chip's timing
+supplies its own drivers. The arcs carry no derate, so the chip
 applies its own OCV derate to the block.
 
 The mode SDCs are written by the timer (``write_sdc``) after the
@@ -416,12 +418,15 @@ reference pin and delay as plain values in ps, without a ``set_units``
 line, and they keep the block's BUFx2 drivers and 10-fF loads. We read
 ``albite_fde_func.sdc`` and ``albite_fde_shift.sdc`` into fresh OpenSTA
 sessions with only the kit's Liberty, the hand-off netlist and the SPEF.
-``report_checks`` worked at both corners. Every one of the 171 data and
-scan ports had a timed path at both max and min, and ``check_setup``
-listed only the clock pin of the other mode (``scan_clk`` in ``func``,
-``clk`` in ``shift``) without an input delay. ``make check-views`` repeats
-this on both revisions' views; the table gives its worst slacks, which
-equal those of sign-off (base +37.6 ps and +3.0 ps, ECO +37.5 ps and +3.0 ps).
+``report_checks`` worked at both corners, and ``check_setup`` listed
+only the clock pin of the other mode (``scan_clk`` in ``func``, ``clk``
+in ``shift``) without an input delay. In the base's views at SS, every
+data and scan port has a timed path at both max and min in each mode,
+except the ports that the mode holds constant by case analysis
+(``scan_en`` and ``scan_mode`` in ``func``, ``scan_mode`` in
+``shift``). ``make check-views`` repeats the reading on both revisions'
+views. The table gives its worst slacks, which equal those of sign-off
+(+35.4 ps and +3.0 ps in both revisions).
 
 .. list-table::
    :header-rows: 1
@@ -431,25 +436,25 @@ equal those of sign-off (base +37.6 ps and +3.0 ps, ECO +37.5 ps and +3.0 ps).
      - SS
      - FF
    * - base ``func``, setup / hold
-     - +37.55 / +18.80 ps
-     - +338.32 / +3.03 ps
+     - +35.38 / +15.78 ps
+     - +342.52 / +3.01 ps
    * - base ``shift``, setup / hold
-     - +2,438.89 / +18.80 ps
-     - +3,859.70 / +3.03 ps
+     - +1,932.94 / +15.78 ps
+     - +3,658.17 / +3.01 ps
    * - ECO ``func``, setup / hold
-     - +37.55 / +18.82 ps
-     - +333.93 / +3.00 ps
+     - +35.37 / +15.78 ps
+     - +345.25 / +2.98 ps
    * - ECO ``shift``, setup / hold
-     - +2,439.81 / +18.82 ps
-     - +3,864.20 / +3.00 ps
+     - +1,932.49 / +15.78 ps
+     - +3,655.39 / +2.98 ps
 
-Setup in ``shift`` is 2.8 ns smaller than in release 1.1, because placement repair now buffers
-``scan_en`` as a chain of more than 20 buffers across the die (its setup paths at the core period
-are left out of repair); the 10-ns shift clock still leaves 2.4 ns after its 4-ns input delay.
+Setup in ``shift`` leaves 1.9 ns at SS. Placement repair buffers ``scan_en`` as a chain of 35
+buffers across the die (its setup paths at the core period are left out of repair), and after the
+4-ns input delay the chain takes another 3.9 ns to reach the farthest scan enable.
 
 The netlists keep the fill, decap and tap cells. They have no Liberty, so
 a timer reads them as black boxes (22 cell types), which changes no
-path. The ``area`` of the base's Liberty views is 21,345.4 µm², not the
+path. The ``area`` of the base's Liberty views is 21,308.2 µm², not the
 footprint (38,583 µm²), which must be taken from the LEF.
 
 Revisions
@@ -484,18 +489,17 @@ Two revisions are handed over, built by the same ``make`` from one checkout.
      - Interface, with the rule and the input rule of its Change order section
 
 The ECO revision is the base database with 33 cells added and one output pin moved: the change
-order's 21 (four of them the wait-count flops, on the existing clock leaves
-``clknet_leaf_93_cap0.clk_regs`` and ``clknet_leaf_96_cap0.clk_regs`` of the capture heads), one
-hold buffer on the link after each new scan flop, two ahead of each new flop's scan input, and
-the output of ``_177031_``, the driver of
-the pass-0 grant, moved to the grant gate's input. Pins, outline, macros, clock tree and power grid
+order's 21 (four of them the wait-count flops, all on the existing clock leaf
+``clknet_leaf_96_cap0.clk_regs``), one hold buffer on the link after each new scan flop, two ahead
+of each new flop's scan input, and the output of ``_177031_``, the driver of the pass-0 grant,
+moved to the grant gate's input. Pins, outline, macros, clock tree and power grid
 are those of the base, and sign-off's [frozen] check and ``flow/check/eco_frozen.tcl`` hold them
 to it.
 The views of both revisions carry the same file names (the top module is ``albite_fde`` in
 both), so the chip takes one set or the other, never both.
 
-Two things differ for the chip's test. Each of chains 8 to 11 has one more flop (958), so in the
-ECO revision those four chains no longer invert end to end, and patterns made for the base
+Two things differ for the chip's test. Each of chains 8, 9, 10 and 12 has one more flop (958), so
+in the ECO revision those four chains no longer invert end to end, and patterns made for the base
 revision shift one position short on them. And the ECO revision asks the front end for the input
 rule in Interface, Change order, which awaits the front end's approval. At the ports the two
 revisions behave alike, because the change order's rule never acts (Interface, Change order).
@@ -511,7 +515,7 @@ Open
   obstruction covers the signal pins at the edges and the M9 supply
   straps. A parent route to the pins through this abstract has not been
   tried.
-- The clock reaches the flops 58.0 ps later than in the frozen outline
+- The clock reaches the flops 63.4 ps later than in the frozen outline
   pass (Port timing budgets); which part of the tree adds the delay was
   not analysed.
 - The ECO revision's input rule awaits the front end's approval.

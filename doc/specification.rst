@@ -500,19 +500,25 @@ estimator, then the equalizer and the inverse engine, then egress. The
 datapath folds back from the macros to the egress pins, which is why the
 egress output registers stand at the west edge.
 
-``sched`` is not fenced, and placement puts it north-west of
-``ref_ram`` rather than beside the strip. In the routed database its
-1,383 registers have their median at (50.9, 167.0) µm, and half of them
-lie within x 25.5 to 63.3 µm and y 135.4 to 181.3 µm (release 1.2 build).
-Its grant nets then run to the macros' pin faces, 1,572 µm in all, where a
-place beside the strip at mid height would give about 800 µm. We keep
-the placer's choice because the grant nets are not the tight part of
-the loop. They end on the wrapper registers with a full cycle and keep
-134.5 ps at SS, while the loop's tightest paths run from the engines' and
-capture's state into ``sched``'s own registers and keep 109.5 ps. Both are
-above the 80 ps that the change order needs, as is the capture unit's
-queue, which takes the write grant and keeps 123.9 ps (grant loop report
-on the routed database of the release 1.2 build).
+``sched`` is not fenced, and placement puts it north-west of ``ref_ram``
+rather than beside the strip. Global placement gets a partial blockage
+of 40 by 40 µm over that area, which leaves it 80% of the sites there.
+Without it the placer packs ``sched``'s registers at the density that it
+picks for the whole floorplan (about 0.72), and the density around them
+came to 62% (limit below 60%, Change order readiness); with it the
+routed window reads 50.1%. In the routed database its 1,383 registers
+have their median at (47.1, 167.5) µm, and half of them lie within x
+21.4 to 59.5 µm and y 135.9 to 186.7 µm (release 1.3 build). The grant
+nets run from there to the macros' pin faces. The Manhattan distances
+from the median to the clock pins of the 13 macros add up to 1,623.7 µm,
+where a place beside the strip at mid height would give about 800 µm. We
+keep the placer's choice because the grant nets are not the tight part
+of the loop. They end on the wrapper registers with a full cycle and
+keep 137.9 ps at SS, while the loop's tightest paths end in ``sched``'s
+own registers and keep 96.2 ps. Both are above the 80 ps that the change
+order needs, as is the capture unit's queue, which takes the write grant
+and keeps 136.7 ps (grant loop report on the routed database of the
+release 1.3 build).
 
 Pins
 ~~~~

@@ -301,3 +301,48 @@ Runs
      - 0
      - 16,867.5 / 16,871.8 um2 of cells, 90.0 / 90.5 mW
      - Line rate with training and references close together
+   * - room around sched, blockage with 80% of the sites (trial, release 1.2 grid)
+     - placement
+     - +42.0 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - ``sched_density`` 48.8%, 57.3% of the core placed
+     - Room around sched
+   * - room around sched, blockage with 70% of the sites (trial, release 1.2 grid)
+     - placement
+     - +68.5 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - ``sched_density`` 43.7%, 57.4% of the core placed
+     - Room around sched
+   * - release 1.3 base, room with 80% of the sites (``5663b8b``)
+     - detailed route and timing ECO
+     - +35.4 ps (SS, flow extraction)
+     - 0
+     - +3.0 ps after 51 flavor swaps (-1.8 ps before)
+     - 0
+     - 0
+     - ``sched_density`` 50.1% routed, no net to split
+     - Room around sched
+   * - release 1.3 ECO revision on that base (``4e7831c`` script)
+     - ECO layout, one routing session
+     - +35.4 ps (SS, sign-off)
+     - 0
+     - +3.0 ps (FF, sign-off)
+     - 0
+     - 0
+     - 33 cells added (21 of the patch, 12 scan hold buffers), 47 nets rerouted
+     - Room around sched
+   * - release 1.3 build, sign-off of both revisions (``5663b8b`` to ``64e41dc``)
+     - sign-off (PASS on both, project's checks pass)
+     - base +35.4 ps, ECO +35.4 ps (SS)
+     - 0
+     - base +3.0 ps, ECO +3.0 ps (FF)
+     - 0
+     - 0
+     - ``sched_density`` 50.1% / 50.1%, 16,828.9 / 16,833.2 um2 of cells, 89.9 / 90.5 mW
+     - Room around sched
