@@ -518,4 +518,10 @@ Open
 - The clock reaches the flops 63.4 ps later than in the frozen outline
   pass (Port timing budgets); which part of the tree adds the delay was
   not analysed.
+- A slow model that OpenSTA writes from the hand-off netlist, SPEF and
+  ``albite_fde_slow_model.sdc`` has the same constraint and clock-tree
+  arcs as ``albite_fde_slow.lib``, but clock-to-output arcs 22 to 31 ps
+  earlier. The cause was not found.
+- ``albite_fde_fast_model.sdc`` names a different reference pin from the
+  slow model SDC and the mode SDCs (so since release 1.2).
 - The ECO revision's input rule awaits the front end's approval.
