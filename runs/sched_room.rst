@@ -13,8 +13,8 @@ Cause
 -----
 
 The flow asks global placement for a density of 0.60, with one site of padding on each side of
-every cell. The placer finds that too low for the free area of this floorplan (the core less
-the macros, the strip's box and the padding) and raises it to a uniform 0.70 (GPL-0302), and its
+every cell. The placer finds that too low for the free area that the macros and the padding
+leave in this floorplan and raises it to a uniform 0.70 (GPL-0302), and its
 timing-driven rounds to 0.72. ``sched``'s registers gather at that density like the rest of the
 logic. The one site of padding that legalization gives every cell in the window
 (``pad_sched_window``, in placement, the tree and global route) keeps gaps between cells but
