@@ -146,6 +146,8 @@ class Model:
         self.bank_use = {bank: [] for bank in BANKS}
         self.all_blocks = []
         self.events = []
+        # every weight pass's sequence, with its weights before the clamp by bin
+        self.weight_passes = []
         self.largest_capture_wait = 0
         self.lost_beats = 0
         self.reset_state()
@@ -682,6 +684,8 @@ class Model:
                 sequence["fraction"] = nm.weight_fraction_bits(sequence["largest"])
                 # Data blocks after the sequence read each weight word once
                 # it is written, so weights-valid is set now.
+                sequence["weights"] = {}
+                self.weight_passes.append(sequence)
                 self.weight_pass = {"sequence": sequence, "step": 0, "last_grant": -100, "done": None, "written": 0, "written_cycle": -1}
                 self.weights_valid = True
                 self.events.append((t, "weights valid"))
@@ -843,7 +847,9 @@ class Model:
                 for half in range(2):
                     frequency = first_bin + bank + 128 * half
                     occupied = (self.mask >> frequency) & 1
-                    halves.append(nm.weight(accumulators[half], sequence["exponent"], sequence["fraction"], self.noise, occupied))
+                    arguments = (accumulators[half], sequence["exponent"], sequence["fraction"], self.noise, occupied)
+                    sequence["weights"][frequency] = nm.weight_unclamped(*arguments)
+                    halves.append(nm.weight(*arguments))
                 word = nm.pack_word(halves[0], halves[1])
                 done = self.weights_done if (last_step and bank == 1) else (self.weight_written if bank == 1 else None)
                 self.reserve(cycle + EST_WEIGHT_DELAY, "est%d" % bank, 64 + (first_bin >> 1), "ewr", (lambda w=word: w), done)

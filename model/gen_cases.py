@@ -377,17 +377,34 @@ def case_numeric():
     scenario.train(1, scale=0.25)
     scenario.train(1)
     scenario.data(2)
+
+    # The same null with the second tap 2% stronger than the first, so the
+    # response there is negative on the real axis. The weights above clamp
+    # their real parts at the positive limit only; these clamp at the
+    # negative one.
+    scenario.link.taps = ((0, 1.0), (1, -1.02 * cmath.exp(1j * null)))
+    stream.beats(lk.count_packet(0), gaps=[1] * 4)
+    stream.beats(lk.block_beats(scenario.link.training_block()[0], training=True), period=PERIOD)
+    scenario.data(2)
     scenario.idle(DRAIN)
 
     def check(model):
         training = [block for block in model.all_blocks if block.kind == "training"]
         expect(training[0].forward_exponent != training[1].forward_exponent, "training exponents differ")
-        expect(training[-2].forward_exponent < training[-1].forward_exponent, "the second block of the last sequence has the larger exponent")
+        expect(training[-3].forward_exponent < training[-2].forward_exponent, "the second block of the sequence of two has the larger exponent")
         expect(model.noise == 16, "noise raised to its floor")
         blocks = output_blocks(model)
-        expect(len(blocks) == 7 and all(user_of(block) == 1 for block in blocks), "seven blocks with weights")
+        expect(len(blocks) == 9 and all(user_of(block) == 1 for block in blocks), "nine blocks with weights")
         masked = blocks[2]
         expect(all(symbol == (0, 0) for symbol in masked.output_symbols), "all bins masked gives zero symbols")
+        # Each sign of the real part clamps in some weight pass, in a bin that
+        # the data blocks after it carry, so a clamp to one fixed sign shows.
+        expect(len(model.weight_passes) == 5, "five weight passes")
+        clamped = [sorted(set(
+            ("+" if real > 32767 else "-") for frequency, (real, _) in sequence["weights"].items()
+            if not (-32768 <= real <= 32767) and frequency in lk.CHANNEL_HIGH))
+            for sequence in model.weight_passes]
+        expect("+" in clamped[3] and clamped[4] == ["-"], "real parts clamp %s" % clamped)
 
     return scenario, check, {}
 

@@ -162,7 +162,9 @@ def weight_fraction_bits(largest_accumulator):
     return bitlen(largest_accumulator) + 10
 
 
-def weight(accumulator, exponent, fraction_bits, noise, occupied):
+def weight_unclamped(accumulator, exponent, fraction_bits, noise, occupied):
+    """The weight rounded but not yet saturated to 16 bits, so a case can
+    tell a clamped weight from one that lies at full scale."""
     if 6 - 2 * exponent >= 0:
         sigma = noise << (6 - 2 * exponent)
     else:
@@ -180,9 +182,12 @@ def weight(accumulator, exponent, fraction_bits, noise, occupied):
     reciprocal = (1 << 31) // divisor
 
     amount = 15 + width - fraction_bits
-    real = sat16(rshift(accumulator[0] * reciprocal, amount))
-    imag = sat16(rshift(-accumulator[1] * reciprocal, amount))
-    return (real, imag)
+    return (rshift(accumulator[0] * reciprocal, amount), rshift(-accumulator[1] * reciprocal, amount))
+
+
+def weight(accumulator, exponent, fraction_bits, noise, occupied):
+    real, imag = weight_unclamped(accumulator, exponent, fraction_bits, noise, occupied)
+    return (sat16(real), sat16(imag))
 
 
 # Equalizer and egress
