@@ -212,8 +212,8 @@ ci:
 ci-rtl:
 	$(MAKE) eco-rtl
 	cd model && python3 albite_model.py selftest
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 	bash tests/fourstate/run.sh
 	bash tests/grants/run.sh
 	$(MAKE) eco-grants

@@ -2,7 +2,10 @@ Faults outside the sign-off draw
 ================================
 
 One-line faults that the sign-off mutation check does not draw, the case that shows each at the
-ports, and the runs that show it. Each run is ``signoff run signoff/NAME.toml --only design,bench
+ports, and the runs that show it. Each fault is a patch in tests/faults, named by a ``[[fault]]``
+entry of both sign-off configurations, so sign-off's faults check (in ``make ci`` too) plants it
+in a copy and fails unless the named bench run fails. The runs below were made by hand before
+that entry existed. Each is ``signoff run signoff/NAME.toml --only design,bench
 -j 4`` on a scratch copy of the checkout with the one line changed, the ECO revision's after
 ``make eco-rtl`` in that copy. The same runs on the RTL as it stands pass (``make ci-rtl``).
 

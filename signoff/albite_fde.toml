@@ -39,3 +39,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flops are swapped in at the floorplan and stitched into 16 chains after placement, so scan_out is tied low in the RTL and the synthesized netlist."
 
+
+# A weight whose real part clamps at -32,768 is the only place where the sign bit of the real
+# product decides an output; the numeric case's last sequence makes one (runs/faults.rst).
+[[fault]]
+patch = "tests/faults/real_negative_bit.patch"
+fails = "bench:run/test=numeric"

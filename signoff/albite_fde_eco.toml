@@ -58,3 +58,10 @@ reason = "The four wait-count flops are the change order's own and join existing
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# The base RTL fault of the base configuration, in the patched copy that this revision's bench
+# reads (runs/faults.rst).
+[[fault]]
+patch = "tests/faults/real_negative_bit.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=numeric,cases=cases_eco"
