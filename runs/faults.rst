@@ -29,4 +29,6 @@ that entry existed. Each is ``signoff run signoff/NAME.toml --only design,bench
      - base and ECO revision: bench fails in run ``test=numeric`` alone, "mismatch in cycle
        6419" (the first output beat of the first data block after that sequence). With
        ``real_negative`` tied to 1 instead, the base bench fails in ``test=numeric`` at cycle
-       2477, on the positive clamps, with and without the new sequence.
+       2477, on the positive clamps, with and without the new sequence. Sign-off's faults check
+       with the ``[[fault]]`` entries: caught in both configurations at cycle 6419
+       (runs/signoff/rebuild_31762e1.txt).
